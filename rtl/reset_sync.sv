@@ -1,0 +1,25 @@
+// Reset synchronizer: asynchronous assertion, synchronous release.
+// In scan modes the reset port drives the flops directly, so the tester controls reset.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic rst_sync_n
+);
+
+  logic meta;
+  logic released;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta     <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      meta     <= 1'b1;
+      released <= meta;
+    end
+  end
+
+  assign rst_sync_n = scan_mode ? rst_n : released;
+
+endmodule
