@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, in three passes
+(ordinary operation; limits, errors and mode changes; budgets), and a second time later by
+reading the plan and the requirements only. Each finding below gives the case that fails,
+its severity, what was changed, and the test or run that covers it. Bench runs are named by
+their plusargs (``test=...``), model tests by their function in ``tests/test_model.py``.
+Whether a covering run currently passes is recorded in the README's results table, not here.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Window loaded on acceptance while the macros re-read the prefetched address. Pixel 100 accepted, two idle cycles, pixel 101: column 100 never enters the window and column 101 is written at address 100.
+     - high
+     - Acceptance travels as valid bits v0, v1, v2. E1 loads on v0, column register and window on v1, the buffer write on v2.
+     - bench ``test=gaps`` (random gaps after every column position and at line and strip ends, pixel by pixel, with ``FIGURE latency_cycles``)
+   * - DR-2
+     - The classifier reads the window at E7, when it already holds a later neighborhood, so the output follows the gap pattern.
+     - high
+     - No logic after E2 reads the window. 3x3 minimum, maximum, pair flags and tag flag are computed at E3 and carried with the center pixel. Trap radius one pixel.
+     - bench ``test=gaps``; trap case in ``test=features``
+   * - DR-3
+     - With shared planes, a butt joint of two colorants at equal density shows no edge, and a flat colorant beside another's step takes the shared strength.
+     - medium
+     - A shared engine gives only the direction. Each colorant is gated by its own 3x3 contrast, and trapping compares levels.
+     - model tests at GRAD_PLANES 2, 3 and 4; butt_joint case in ``test=features``
+   * - DR-4
+     - Enable was an ordinary configuration bit, refused while enabled, so it could never be cleared. Exempting it alone lets a table write reach a table that the last pixel still reads.
+     - high
+     - Enable always writable. Every other configuration write and table access only while disabled, idle and out of BIST, otherwise ``apb_pslverr``.
+     - bench ``test=reconfig``
+   * - DR-5
+     - APB and core each kept a copy of the enable, which diverge after a reset of one side.
+     - high
+     - Configuration, tables and status live in the core, which answers every request. Core reset alone: accesses end with ``apb_pslverr``. APB reset alone: the pixel path keeps running.
+     - bench ``test=core_reset`` and ``test=apb_reset``
+   * - DR-6
+     - Idle re-reads and APB table writes drive memory enables next to a change of the BIST enable, which the SRAM datasheet forbids.
+     - medium
+     - Read ports enabled only while the path is enabled. The wrappers hold every memory enable low in the cycle before, of and after a change. Table accesses refused during BIST.
+     - bench ``test=bist`` with the wrappers' assertions on the memory enables
+   * - DR-7
+     - A counter in reset counts nothing, and a ``pclk`` counter cannot count a 115 MHz stream.
+     - medium
+     - Pixels during a core reset are ignored and not counted. Pixels while disabled are dropped and counted in the core domain.
+     - bench ``test=core_reset`` (dropped count)
+   * - DR-8
+     - A master reset by the same signal as the slave drives its access while the slave is still in reset. An ``sr_sos`` just after ``rst_n`` release is lost.
+     - medium
+     - ``apb_pready`` low while the APB side is in reset, and a transfer first seen in its access phase is served. The interface specification gives the edge from which ``sr_`` pixels count.
+     - bench ``test=core_reset`` and ``test=apb_reset`` (access in the first cycle after each reset; pixels at the stated edge and one earlier)
+   * - DR-9
+     - The budgets used the plain flop's setup and no clock-path OCV.
+     - medium
+     - Budgets corrected in the specification. Read registers and the output mux within about 100 um of the macro pins. SRAM clocks about 0.5 ns early.
+     - placed slow-corner timing of both read paths (trial netlist run record); routed sign-off of base and ECO
+   * - DR-10
+     - Port registers behind their own clock gates land about 0.3 ns from the mean arrival, and unregistered BIST paths make the macros port endpoints.
+     - medium
+     - Port registers (E0, E10, ``bist_`` in and out) never gated. ``bist_`` registered at the south field. Port skew measured on the base before the tree is frozen.
+     - signoff ``clocks`` on the routed base; the project's port-skew report
+   * - DR-11
+     - The table index ``{class, level[7:2]}`` maps four levels to one width, so a flat ramp prints in 64 steps.
+     - low
+     - The flat class passes the full 8-bit level as the width.
+     - flat_ramp case in ``test=features`` (256 distinct widths); model test
+   * - DR-12
+     - SRAM power is about 50 mW at 115 MHz, not 40 mW.
+     - low
+     - Grid sized for 110 mW.
+     - signoff ``power`` and ``ir`` on the routed base
+   * - DR-13
+     - The locked ceiling of 62,000 cells lets a netlist of up to 93,000 logic cells pass the size check.
+     - high as raised
+     - Not changed. The ceiling is twice the estimate because synthesis settings alone move the count by half. The planned size is held by choosing GRAD_PLANES at trial synthesis and reporting the count per unit.
+     - trial synthesis cell count per unit against 31,000 (run record and README)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-14
+     - Only per-colorant minimum and maximum reach the trap, so blue, cyan, white (no trap needed) and cyan, cyan, magenta (trap needed) give the trap identical inputs.
+     - high
+     - Pair flags at E3: for each ordered pair (c, d), whether a neighbor holds c without d. The trap requires the flag.
+     - model tests of both neighborhoods; trap case in ``test=features``
+   * - DR-15
+     - An APB reset alone clears the held address, data and write flag while the core samples them, so the core can execute a mixed write such as 0 to CTRL and stop the page.
+     - high
+     - The held flops have no reset and reload only after the core has seen the old request withdrawn. The minimum ``presetn`` length follows from the handshake.
+     - bench ``test=apb_reset`` (reset in each cycle of a transfer; a register reads back old or new, never mixed; the pixel path keeps running)
+   * - DR-16
+     - A core reset in mid-traffic clears the SRAM enables asynchronously inside their setup window and can disturb stored table words, which the plan treated as kept.
+     - medium
+     - The pulse tables are undefined after any ``rst_n`` assertion. Software reloads all four before enabling.
+     - interface specification; bench ``test=core_reset`` reloads the tables before its next strip
+   * - DR-17
+     - One short line makes later correct lines read misaligned context, and the outcome was unspecified.
+     - medium
+     - A short or long line stops the pixel path at detection. Pixels are dropped and counted until the next strip start.
+     - model tests; bench ``test=malformed`` with the counters
+   * - DR-18
+     - Without an end-of-strip marker a "strips done" count either hangs at the last strip or reports it too early.
+     - medium
+     - The register counts strips started, at an accepted strip start. Software finds the end of a strip from the completed-line count and the strip height it knows.
+     - interface specification; bench ``test=malformed`` and ``test=registers``
+   * - DR-19
+     - A table write accepted just before the BIST enable changes reaches the macro in a guard cycle and is lost, but completes without error.
+     - medium
+     - A rise of ``bist_en`` is held back while an accepted table access is in progress, and table accesses are refused while ``bist_en`` as last sampled, BIST mode or any guard cycle is set.
+     - bench ``test=bist`` (table writes at several offsets around the rise of ``bist_en``, each either taking effect or ending with ``apb_pslverr``)
