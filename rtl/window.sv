@@ -43,15 +43,12 @@ module window (
       .gated_clk   (level_clk)
     );
 
-    always_ff @(posedge level_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        level <= '0;
-      end else begin
-        for (int r = 0; r < 5; r++) begin
-          for (int k = 0; k < 4; k++) begin
-            level[r][k] <= level[r][k+1];
-          end
-          level[r][4] <= column[r][8*c +: 8];
+    for (genvar r = 0; r < 5; r++) begin : g_row
+      always_ff @(posedge level_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          level[r] <= '0;
+        end else begin
+          level[r] <= {column[r][8*c +: 8], level[r][4:1]};
         end
       end
     end
@@ -69,18 +66,21 @@ module window (
     .gated_clk   (tag_clk)
   );
 
+  for (genvar r = 0; r < 5; r++) begin : g_tag_row
+    always_ff @(posedge tag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tag[r] <= '0;
+      end else begin
+        tag[r] <= {column[r][35:32], tag[r][4:1]};
+      end
+    end
+  end
+
   always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag     <= '0;
       marker2 <= '0;
       column2 <= '0;
     end else begin
-      for (int r = 0; r < 5; r++) begin
-        for (int k = 0; k < 4; k++) begin
-          tag[r][k] <= tag[r][k+1];
-        end
-        tag[r][4] <= column[r][35:32];
-      end
       marker2 <= marker1;
       column2 <= column1;
     end
