@@ -33,6 +33,21 @@ module sram_1p (
 
   assign guard = (bist_request ^ bist_active) | (bist_active ^ bist_active_d1) | (bist_active_d1 ^ bist_active_d2);
 
+  // No memory enable next to a BIST_EN change
+  // The first property covers the cycle before and the cycle of the change, the second the
+  // cycle after it. Both stay out of reset, where the enables drop asynchronously.
+  /* verilator lint_off SYNCASYNCNET */
+  bist_change_quiet: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !((bist_active != $past(bist_active)) && ((enable & ~guard) || (bist_enable & ~guard) || $past((enable & ~guard) || (bist_enable & ~guard))))
+  );
+
+  bist_change_quiet_after: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(($past(bist_active) != $past(bist_active, 2)) && ((enable & ~guard) || (bist_enable & ~guard)))
+  );
+  /* verilator lint_on SYNCASYNCNET */
+
   RM_IHPSG13_1P_512x16_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable & ~guard),

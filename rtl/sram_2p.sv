@@ -50,6 +50,23 @@ module sram_2p #(
   assign a_bist_men = bist_read_enable & ~guard;
   assign b_bist_men = bist_write_enable & ~guard;
 
+  // No memory enable next to a BIST_EN change
+  // The first property covers the cycle before and the cycle of the change, the second the
+  // cycle after it. Both stay out of reset, where the enables drop asynchronously.
+  /* verilator lint_off SYNCASYNCNET */
+  bist_change_quiet: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !((bist_active != $past(bist_active)) && (a_men || b_men || a_bist_men || b_bist_men || $past(a_men || b_men || a_bist_men || b_bist_men)))
+  );
+
+  bist_change_quiet_after: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(($past(bist_active) != $past(bist_active, 2)) && (a_men || b_men || a_bist_men || b_bist_men))
+  );
+  /* verilator lint_on SYNCASYNCNET */
+
+  // Port B data output is unused because port B only writes
+  /* verilator lint_off PINCONNECTEMPTY */
   generate
     if (WIDTH == 32) begin : g_512x32
       RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
@@ -127,5 +144,6 @@ module sram_2p #(
       );
     end
   endgenerate
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule
