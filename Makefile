@@ -1,0 +1,81 @@
+# Edge smoother: synthesis and physical design flow
+
+TOP              := edge_smoother
+GRAD_PLANES      ?= 4
+CLK_PERIOD       ?= 8.695
+ECO_PERIOD       ?= 8.333
+CORE_UTILIZATION ?= 0.53
+FLOW_THREADS     ?= 8
+FLOW_OUT         ?= build/flow
+PYTHON           ?= python3
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACROS    := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+
+PLACE_DENSITY ?= 0.60
+
+export TOP GRAD_PLANES CORE_UTILIZATION PLACE_DENSITY FLOW_THREADS FLOW_OUT MACROS
+export FLOW_DIR := flow
+export SDC_FUNC := constraints/func.sdc
+export TMPDIR   := /tmp
+
+OPENROAD := openroad -no_init -exit
+STAMPS   := $(FLOW_OUT)/stamps
+LOGS     := $(FLOW_OUT)/logs
+
+# Content stamps: a stamp is rewritten only when its file's content changes, so a stage
+# reruns when an input really changed and not when it was merely touched.
+stamp = $(patsubst %,$(STAMPS)/%.sha,$(1))
+
+$(STAMPS)/%.sha: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+$(STAMPS)/settings.sha: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(GRAD_PLANES) $(CLK_PERIOD) $(CORE_UTILIZATION) $(PLACE_DENSITY) $(RTL_FILES)" | cmp -s - $@ || \
+	    echo "$(GRAD_PLANES) $(CLK_PERIOD) $(CORE_UTILIZATION) $(PLACE_DENSITY) $(RTL_FILES)" > $@
+
+.PHONY: FORCE synth floorplan pdn place report flow-checks early check-floorplan ci-flow ci clean-flow
+
+# Synthesis
+synth: $(FLOW_OUT)/synth.v
+
+$(FLOW_OUT)/synth.v: $(call stamp,$(RTL_FILES) flow/synth.tcl flow/abc.script) $(STAMPS)/settings.sha
+	@mkdir -p $(LOGS)
+	OUT_DIR=$(FLOW_OUT) RTL_FILES="$(RTL_FILES)" \
+	    CLK_PERIOD_PS=$$(echo "$(CLK_PERIOD) * 1000" | bc) \
+	    yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
+	$(PYTHON) scripts/cell_report.py $(FLOW_OUT)/synth_hier.json $(FLOW_OUT)/synth_flat.json > $(FLOW_OUT)/synth_units.txt
+	@cat $(FLOW_OUT)/synth_units.txt
+
+# Floorplan, power grid and placement, each from the database of the stage before
+floorplan: $(FLOW_OUT)/2_floorplan.odb
+pdn: $(FLOW_OUT)/3_pdn.odb
+place: $(FLOW_OUT)/4_place.odb
+
+FLOW_COMMON := $(call stamp,flow/setup.tcl constraints/func.sdc constraints/clocks.sdc constraints/boundary.sdc constraints/crossings.sdc)
+
+$(FLOW_OUT)/2_floorplan.odb: $(call stamp,$(FLOW_OUT)/synth.v flow/floorplan.tcl) $(FLOW_COMMON) $(STAMPS)/settings.sha
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
+
+$(FLOW_OUT)/3_pdn.odb: $(call stamp,$(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl) $(FLOW_COMMON)
+	$(OPENROAD) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || (tail -20 $(LOGS)/3_pdn.log; exit 1)
+
+$(FLOW_OUT)/4_place.odb: $(call stamp,$(FLOW_OUT)/3_pdn.odb flow/place.tcl) $(FLOW_COMMON)
+	$(OPENROAD) flow/place.tcl > $(LOGS)/4_place.log 2>&1 || (tail -20 $(LOGS)/4_place.log; exit 1)
+
+# Timing at the slow corner, at the base period and at the ECO period
+report: $(FLOW_OUT)/4_place.odb
+	REPORT_STAGE=4_place CLK_PERIOD=$(CLK_PERIOD) ECO_PERIOD=$(ECO_PERIOD) \
+	    $(OPENROAD) flow/report.tcl > $(LOGS)/4_report.log 2>&1 || (tail -20 $(LOGS)/4_report.log; exit 1)
+	@cat $(FLOW_OUT)/reports/4_place_summary.txt
+
+# Gate on the placed design
+flow-checks: $(FLOW_OUT)/4_place.odb
+	REPORT_STAGE=4_place $(OPENROAD) flow/checks.tcl > $(LOGS)/4_checks.log 2>&1 || (tail -22 $(LOGS)/4_checks.log; exit 1)
+	@tail -1 $(LOGS)/4_checks.log
+
+clean-flow:
+	rm -rf $(FLOW_OUT)/stamps $(FLOW_OUT)/*.odb $(FLOW_OUT)/synth*

@@ -1,0 +1,3 @@
+# Scan shift mode
+set scan_enable 1
+source [file join [file dirname [info script]] test_mode.sdc]

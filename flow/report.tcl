@@ -1,0 +1,34 @@
+# Slow-corner setup at the base period and at the ECO period, from the placed database
+source $::env(FLOW_DIR)/setup.tcl
+set stage $::env(REPORT_STAGE)
+read_db $out/$stage.odb
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set reports $out/reports
+file mkdir $reports
+
+set summary [open $reports/${stage}_summary.txt w]
+foreach period [list $::env(CLK_PERIOD) $::env(ECO_PERIOD)] {
+    set ::env(CLK_PERIOD) $period
+    read_sdc $::env(SDC_FUNC)
+    estimate_parasitics -placement
+    set wns [sta::worst_slack_cmd max]
+    set tns [sta::total_negative_slack_cmd max]
+    puts $summary [format "period %.3f ns: wns %.3f ns, tns %.3f ns" $period [expr {$wns * 1e9}] [expr {$tns * 1e9}]]
+    report_checks -corner slow -path_delay max -group_path_count 10 -fields {fanout capacitance slew} \
+        -format full_clock_expanded > $reports/${stage}_worst_paths_${period}.txt
+}
+
+# Named paths at the ECO period: line-buffer and tag-buffer reads, pulse-table reads
+set line_reads [get_pins -hierarchical *u_line_buffer*u_macro/A_DOUT*]
+set tag_reads [get_pins -hierarchical *u_tag_buffer*u_macro/A_DOUT*]
+set table_reads [get_pins -hierarchical *u_pulse_table*u_macro/A_DOUT*]
+report_checks -corner slow -through $line_reads -group_path_count 4 -format full_clock_expanded > $reports/${stage}_line_buffer_reads.txt
+report_checks -corner slow -through $tag_reads -format full_clock_expanded > $reports/${stage}_tag_buffer_reads.txt
+report_checks -corner slow -through $table_reads -group_path_count 4 -format full_clock_expanded > $reports/${stage}_pulse_table_reads.txt
+foreach {name pins} [list line_buffer_read $line_reads tag_buffer_read $tag_reads pulse_table_read $table_reads] {
+    set path [lindex [find_timing_paths -through $pins -sort_by_slack -group_path_count 1] 0]
+    puts $summary [format "%s at %.3f ns: slack %.3f ns" $name $::env(CLK_PERIOD) [get_property $path slack]]
+}
+
+report_design_area >> $reports/${stage}_area.txt
+close $summary
