@@ -215,7 +215,7 @@ module edge_smoother #(
   );
 
   // Gradient engines, E3 to E6. Engine k serves colorant k, and a shared engine also
-  // serves the colorants after it up to K.
+  // serves the colorants that follow it, K aside.
   localparam int PLANE_FIRST  = (GRAD_PLANES == 2) ? 5 : 0;
   localparam int PLANE_SECOND = (GRAD_PLANES == 3) ? 4 : 1;
 

@@ -127,8 +127,8 @@ module line_buffers (
   );
 
   // Read registers, one clock gate per macro so that each bank sits at its macro pins.
-  // The macro output reaches the flop with no logic in between, because the read path
-  // has about 1 ns of slack at the slow corner.
+  // The macro output reaches the flop with no logic in between, because the read leaves
+  // only about 1 ns for the wire at the slow corner.
   logic [4:0] read_load;
   logic [4:0] read_clk;
 
