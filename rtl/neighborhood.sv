@@ -34,16 +34,14 @@ module neighborhood (
     logic            text_near;
   } features_t;
 
-  // Minimum and maximum of the nine levels, decided bit by bit from the top
-  function automatic logic [7:0] minimum9(input logic [8:0][7:0] levels);
+  // Minimum and maximum of nine levels, given as one 9-bit vector per bit, decided from the top
+  function automatic logic [7:0] minimum9(input logic [7:0][8:0] bit_planes);
     logic [8:0] candidate;
+    logic [8:0] zero;
     logic [7:0] result;
     candidate = '1;
     for (int bit_index = 7; bit_index >= 0; bit_index--) begin
-      logic [8:0] zero;
-      for (int i = 0; i < 9; i++) begin
-        zero[i] = candidate[i] & ~levels[i][bit_index];
-      end
+      zero              = candidate & ~bit_planes[bit_index];
       result[bit_index] = ~|zero;
       if (|zero) begin
         candidate = zero;
@@ -52,15 +50,13 @@ module neighborhood (
     return result;
   endfunction
 
-  function automatic logic [7:0] maximum9(input logic [8:0][7:0] levels);
+  function automatic logic [7:0] maximum9(input logic [7:0][8:0] bit_planes);
     logic [8:0] candidate;
+    logic [8:0] one;
     logic [7:0] result;
     candidate = '1;
     for (int bit_index = 7; bit_index >= 0; bit_index--) begin
-      logic [8:0] one;
-      for (int i = 0; i < 9; i++) begin
-        one[i] = candidate[i] & levels[i][bit_index];
-      end
+      one               = candidate & bit_planes[bit_index];
       result[bit_index] = |one;
       if (|one) begin
         candidate = one;
@@ -128,14 +124,16 @@ module neighborhood (
   features_t features3_next;
 
   for (genvar colorant = 0; colorant < 4; colorant++) begin : g_colorant
-    logic [8:0][7:0] levels;
+    logic [7:0][8:0] bit_planes;
 
     for (genvar position = 0; position < 9; position++) begin : g_position
-      assign levels[position] = window[1 + position / 3][1 + position % 3][8*colorant +: 8];
+      for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_bit
+        assign bit_planes[bit_index][position] = window[1 + position / 3][1 + position % 3][8*colorant + bit_index];
+      end
     end
 
-    assign features3_next.minimum[colorant] = minimum9(levels);
-    assign features3_next.maximum[colorant] = maximum9(levels);
+    assign features3_next.minimum[colorant] = minimum9(bit_planes);
+    assign features3_next.maximum[colorant] = maximum9(bit_planes);
   end
 
   // Threshold flags of the newest column
@@ -182,22 +180,25 @@ module neighborhood (
     end
   end
 
+  logic [8:0] pair_next;
+
   always_comb begin
-    features3_next.pair = '0;
+    pair_next = '0;
     for (int neighbor = 0; neighbor < 8; neighbor++) begin
-      features3_next.pair = features3_next.pair | neighbor_pair[neighbor];
+      pair_next = pair_next | neighbor_pair[neighbor];
     end
   end
 
+  assign features3_next.pair = pair_next;
+
   // Text flag, center and markers
-  always_comb begin
-    features3_next.text_near = 1'b0;
-    for (int row = 1; row <= 3; row++) begin
-      for (int column = 1; column <= 3; column++) begin
-        features3_next.text_near = features3_next.text_near | window[row][column][33];
-      end
-    end
+  logic [8:0] text_type;
+
+  for (genvar position = 0; position < 9; position++) begin : g_text
+    assign text_type[position] = window[1 + position / 3][1 + position % 3][33];
   end
+
+  assign features3_next.text_near = |text_type;
 
   assign features3_next.center = window[2][2];
   assign features3_next.marker = marker2;
