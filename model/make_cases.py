@@ -220,7 +220,7 @@ def workload_case():
 
 
 def trap_case():
-    canvas = Canvas(32)
+    canvas = Canvas(40)
 
     # Blue, cyan, white: no trap
     canvas.fill(0, 128, 0, 8, {C: 255, M: 255})
@@ -243,6 +243,11 @@ def trap_case():
     canvas.fill(200, 280, 24, 32, {C: 160})
     canvas.fill(300, 400, 24, 32, {K: 90})
     canvas.fill(400, 512, 24, 32, {M: 255})
+
+    # Knocked-out K under the smoothing inhibit and override tags still receives traps
+    canvas.fill(0, 512, 32, 40, {C: 200, M: 200, Y: 200})
+    canvas.fill(40, 120, 34, 38, {C: 0, M: 0, Y: 0, K: 255}, GRAPHICS | SMOOTH_INHIBIT)
+    canvas.fill(200, 280, 34, 38, {C: 0, M: 0, Y: 0, K: 255}, OVERRIDE_TAG)
     return case_config(), canvas.strip()
 
 
