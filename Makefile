@@ -77,5 +77,25 @@ flow-checks: $(FLOW_OUT)/4_place.odb
 	REPORT_STAGE=4_place $(OPENROAD) flow/checks.tcl > $(LOGS)/4_checks.log 2>&1 || (tail -22 $(LOGS)/4_checks.log; exit 1)
 	@tail -1 $(LOGS)/4_checks.log
 
+# Floorplan and scan targets held by the project's own script
+check-floorplan: $(FLOW_OUT)/2_floorplan.odb $(FLOW_OUT)/4_place.odb
+	openroad -python -exit scripts/check_floorplan.py \
+	    --floorplan $(FLOW_OUT)/2_floorplan.odb --placed $(FLOW_OUT)/4_place.odb --utilization $(CORE_UTILIZATION)
+
+# Sign-off's early checks on the placed database
+early: $(FLOW_OUT)/4_place.odb
+	signoff run signoff/edge_smoother.toml -j $(FLOW_THREADS) --early $(FLOW_OUT)/4_place.odb --out build/signoff-early
+
+# Layout picture for the README
+image: $(FLOW_OUT)/4_place.odb
+	echo "read_db $(FLOW_OUT)/4_place.odb; write_def $(FLOW_OUT)/4_place.def" > $(FLOW_OUT)/write_def.tcl
+	$(OPENROAD) $(FLOW_OUT)/write_def.tcl > $(LOGS)/4_def.log 2>&1
+	klayout -b -r scripts/layout_image.py -rd def_file=$(FLOW_OUT)/4_place.def -rd image=runs/layout_place.png -rd width=900
+
+# Continuous integration: the flow through global placement and its gates
+ci-flow: place flow-checks check-floorplan early report
+
+ci: ci-flow
+
 clean-flow:
 	rm -rf $(FLOW_OUT)/stamps $(FLOW_OUT)/*.odb $(FLOW_OUT)/synth*

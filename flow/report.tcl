@@ -14,8 +14,19 @@ foreach period [list $::env(CLK_PERIOD) $::env(ECO_PERIOD)] {
     set wns [sta::worst_slack_cmd max]
     set tns [sta::total_negative_slack_cmd max]
     puts $summary [format "period %.3f ns: wns %.3f ns, tns %.3f ns" $period [expr {$wns * 1e9}] [expr {$tns * 1e9}]]
-    report_checks -corner slow -path_delay max -group_path_count 10 -fields {fanout capacitance slew} \
+    report_checks -corner slow -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout capacitance slew} \
         -format full_clock_expanded > $reports/${stage}_worst_paths_${period}.txt
+    foreach path [lrange [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack] 0 9] {
+        set depth 0
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output" && ![get_property [get_cells -of_objects $pin] is_buffer]} {
+                incr depth
+            }
+        }
+        puts $summary [format "  %7.3f ns  depth %2d  %s -> %s" [get_property $path slack] [expr {$depth - 1}] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
 }
 
 # Named paths at the ECO period: line-buffer and tag-buffer reads, pulse-table reads

@@ -31,6 +31,18 @@ modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word addressed and the byte offset is ignored, as the interface specification's APB port table states"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+         "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "no register or table word has a field in bits 30 to 20, and unused bits are ignored on write (interface specification, register map)"
+
 # SRAM macros from the kit
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -1,0 +1,245 @@
+#!/usr/bin/env python3
+"""Holds the floorplan and placed databases to the floorplan and scan targets.
+
+Run under OpenROAD's Python: openroad -python -exit scripts/check_floorplan.py [options]
+"""
+import argparse
+import math
+import re
+import sys
+
+import odb
+
+LINE_BUFFERS = {"u_line_buffer0": ("north", "R0"), "u_line_buffer1": ("north", "R0"),
+                "u_line_buffer2": ("south", "MX"), "u_line_buffer3": ("south", "MX")}
+PULSE_TABLES = {"u_pulse_table0": ("north", "R0"), "u_pulse_table1": ("north", "R0"),
+                "u_pulse_table2": ("south", "MX"), "u_pulse_table3": ("south", "MX")}
+SOUTH_PORTS = ("apb_", "bist_", "scan_", "clk", "rst_n", "pclk", "presetn")
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--floorplan", default="build/flow/2_floorplan.odb")
+    parser.add_argument("--placed", default="build/flow/4_place.odb")
+    parser.add_argument("--utilization", type=float, default=0.53)
+    parser.add_argument("--halo", type=float, default=20.0)
+    parser.add_argument("--channel", type=float, default=45.0)
+    parser.add_argument("--aspect", type=float, default=2.0)
+    parser.add_argument("--top-layer", default="Metal5")
+    parser.add_argument("--supply-layer", default="TopMetal1")
+    parser.add_argument("--chains", type=int, default=9)
+    return parser.parse_args()
+
+
+def load(path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database, database.getChip().getBlock()
+
+
+class Checker:
+    def __init__(self):
+        self.failures = []
+        self.passes = 0
+
+    def expect(self, condition, message):
+        if condition:
+            self.passes += 1
+        else:
+            self.failures.append(message)
+
+
+def macros_of(block):
+    return {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().isBlock()}
+
+
+def find(macros, part):
+    names = [name for name in macros if f".{part}." in f".{name}."]
+    return macros[names[0]] if len(names) == 1 else None
+
+
+def check_outline(check, block, args, micron):
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    ratio = core.dx() / core.dy()
+    check.expect(abs(ratio - args.aspect) / args.aspect < 0.01,
+                 f"core is {core.dx() / micron:.1f} x {core.dy() / micron:.1f} um, ratio {ratio:.3f}, not {args.aspect}")
+    check.expect(die.dx() > die.dy(), "long side of the die is not west to east")
+
+
+def check_utilization(check, block, args, micron):
+    core = block.getCoreArea()
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
+    utilization = area / (core.dx() * core.dy())
+    check.expect(abs(utilization - args.utilization) < 0.005,
+                 f"starting utilization {utilization:.4f}, not {args.utilization}")
+
+
+def check_macros(check, block, args, micron):
+    macros = macros_of(block)
+    core = block.getCoreArea()
+    check.expect(len(macros) == 9, f"{len(macros)} macros, not 9")
+    for part, (row, orient) in list(LINE_BUFFERS.items()) + list(PULSE_TABLES.items()):
+        inst = find(macros, part)
+        if inst is None:
+            check.expect(False, f"no single macro for {part}")
+            continue
+        box = inst.getBBox()
+        check.expect(inst.getOrient() == orient, f"{part} is {inst.getOrient()}, not {orient}")
+        edge = box.yMax() == core.yMax() if row == "north" else box.yMin() == core.yMin()
+        check.expect(edge, f"{part} is not flush with the {row} core edge")
+    for part in ("u_line_buffer0", "u_line_buffer3"):
+        inst = find(macros, part)
+        check.expect(inst is not None and inst.getBBox().xMin() == core.xMin(), f"{part} is not flush with the west core edge")
+    for part in ("u_pulse_table1", "u_pulse_table2"):
+        inst = find(macros, part)
+        check.expect(inst is not None and core.xMax() - inst.getBBox().xMax() < micron, f"{part} is not at the east core edge")
+    tag = find(macros, "u_tag_buffer")
+    check.expect(tag is not None and tag.getOrient() == "R90", "tag buffer is not turned R90 with its pins to the east")
+    if tag is not None:
+        check.expect(tag.getBBox().xMin() == core.xMin(), "tag buffer is not in the west band")
+
+    # Channels between macros that face each other
+    boxes = [(name, inst.getBBox()) for name, inst in macros.items()]
+    for index, (name, box) in enumerate(boxes):
+        for other, other_box in boxes[index + 1:]:
+            gap_x = max(other_box.xMin() - box.xMax(), box.xMin() - other_box.xMax())
+            gap_y = max(other_box.yMin() - box.yMax(), box.yMin() - other_box.yMax())
+            gap = max(gap_x, gap_y) / micron
+            check.expect(gap >= args.channel, f"channel of {gap:.1f} um between {name} and {other}")
+
+
+def check_keepouts(check, block, args, micron):
+    halo = args.halo * micron - micron // 100
+    boxes = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    intruders = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        cell = inst.getBBox()
+        for box in boxes:
+            gap_x = max(box.xMin() - cell.xMax(), cell.xMin() - box.xMax())
+            gap_y = max(box.yMin() - cell.yMax(), cell.yMin() - box.yMax())
+            if max(gap_x, gap_y) < halo:
+                intruders.append(inst.getName())
+    check.expect(not intruders, f"{len(intruders)} cells inside a macro halo, first {intruders[:3]}")
+
+
+def check_pins(check, block, args, micron):
+    die = block.getDieArea()
+    macros = macros_of(block)
+    line2 = find(macros, "u_line_buffer2")
+    table3 = find(macros, "u_pulse_table3")
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+        if not boxes:
+            check.expect(False, f"pin {name} has no shape")
+            continue
+        box = boxes[0]
+        layer = box.getTechLayer().getName()
+        if name.startswith("sr_"):
+            check.expect(box.xMin() == die.xMin() and layer == "Metal3", f"pin {name} is not on the west edge in Metal3")
+        elif name.startswith("vm_"):
+            check.expect(box.xMax() == die.xMax() and layer == "Metal3", f"pin {name} is not on the east edge in Metal3")
+        elif name.startswith(SOUTH_PORTS):
+            field = line2 is not None and table3 is not None and \
+                line2.getBBox().xMax() <= box.xMin() and box.xMax() <= table3.getBBox().xMin()
+            check.expect(box.yMin() == die.yMin() and layer in ("Metal2", "Metal4") and field,
+                         f"pin {name} is not in the south field between LB2 and PT3")
+        else:
+            check.expect(False, f"pin {name} has no assigned edge")
+
+
+def check_layers(check, block, args, micron):
+    tech = block.getDataBase().getTech()
+    top = tech.findLayer(args.top_layer).getRoutingLevel()
+    check.expect(0 < block.getMaxRoutingLayer() <= top,
+                 f"signal routing reaches routing level {block.getMaxRoutingLayer()}, above {args.top_layer}")
+    with open("flow/place.tcl") as handle:
+        setting = re.search(r"set_routing_layers -signal (\w+)-(\w+)", handle.read())
+    check.expect(setting is not None and tech.findLayer(setting.group(2)).getRoutingLevel() <= top,
+                 "flow/place.tcl does not keep signals at or below the top layer")
+    supply = tech.findLayer(args.supply_layer).getRoutingLevel()
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for wire in net.getSWires():
+            for box in wire.getWires():
+                layer = box.getTechLayer()
+                if layer is not None and layer.getRoutingLevel() > supply:
+                    check.expect(False, f"{net.getName()} has a shape on {layer.getName()}")
+                    return
+        pins = [box.getTechLayer().getName() for bterm in net.getBTerms() for pin in bterm.getBPins() for box in pin.getBoxes()]
+        check.expect(pins and set(pins) == {args.supply_layer}, f"{net.getName()} pins are on {sorted(set(pins))}")
+
+
+def driver_of(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def through_buffers(net):
+    """Driver of a net, looking through buffers that repair added."""
+    while net is not None:
+        if net.getBTerms() and any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms()):
+            return net.getBTerms()[0]
+        iterm = driver_of(net)
+        if iterm is None:
+            return None
+        inst = iterm.getInst()
+        if inst.getMaster().getName().startswith("sg13g2_buf_"):
+            net = inst.findITerm("A").getNet()
+            continue
+        return iterm
+    return None
+
+
+def check_scan(check, block, args, micron):
+    flops = [inst for inst in block.getInsts() if re.match(r"sg13g2_s?df", inst.getMaster().getName())]
+    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sdf")]
+    check.expect(flops and not plain, f"{len(plain)} flops without scan, first {plain[:3]}")
+    seen = set()
+    for chain in range(args.chains):
+        scan_out = block.findBTerm(f"scan_out[{chain}]")
+        if scan_out is None:
+            check.expect(False, f"no port scan_out[{chain}]")
+            continue
+        source = through_buffers(scan_out.getNet())
+        length = 0
+        while source is not None and not isinstance(source, odb.dbBTerm):
+            inst = source.getInst()
+            if not inst.getMaster().getName().startswith("sg13g2_sdf") or inst.getName() in seen:
+                break
+            seen.add(inst.getName())
+            length += 1
+            source = through_buffers(inst.findITerm("SCD").getNet())
+        reached = isinstance(source, odb.dbBTerm) and source.getName() == f"scan_in[{chain}]"
+        check.expect(reached and length > 0, f"chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
+    check.expect(len(seen) == len(flops), f"chains hold {len(seen)} of {len(flops)} scan flops")
+
+
+def main():
+    args = parse_arguments()
+    check = Checker()
+    _, floorplan = load(args.floorplan)
+    _, placed = load(args.placed)
+    micron = placed.getDbUnitsPerMicron()
+    check_outline(check, placed, args, micron)
+    check_utilization(check, floorplan, args, micron)
+    check_macros(check, placed, args, micron)
+    check_keepouts(check, placed, args, micron)
+    check_pins(check, placed, args, micron)
+    check_layers(check, placed, args, micron)
+    check_scan(check, placed, args, micron)
+    for failure in check.failures:
+        print(f"FAIL {failure}")
+    print(f"check_floorplan: {check.passes} passed, {len(check.failures)} failed")
+    sys.exit(1 if check.failures else 0)
+
+
+main()
