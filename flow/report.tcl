@@ -41,5 +41,7 @@ foreach {name pins} [list line_buffer_read $line_reads tag_buffer_read $tag_read
     puts $summary [format "%s at %.3f ns: slack %.3f ns" $name $::env(CLK_PERIOD) [get_property $path slack]]
 }
 
-report_design_area >> $reports/${stage}_area.txt
+utl::teeStringBegin
+report_design_area
+puts $summary [string trim [utl::teeStringEnd]]
 close $summary
