@@ -36,7 +36,7 @@ $(STAMPS)/settings.sha: FORCE
 	@echo "$(GRAD_PLANES) $(CLK_PERIOD) $(CORE_UTILIZATION) $(PLACE_DENSITY) $(RTL_FILES)" | cmp -s - $@ || \
 	    echo "$(GRAD_PLANES) $(CLK_PERIOD) $(CORE_UTILIZATION) $(PLACE_DENSITY) $(RTL_FILES)" > $@
 
-.PHONY: FORCE synth floorplan pdn place report flow-checks early check-floorplan ci-flow ci clean-flow
+.PHONY: FORCE synth floorplan pdn place cts report flow-checks early check-floorplan ci-flow ci clean-flow
 
 # Synthesis
 synth: $(FLOW_OUT)/synth.v
@@ -66,11 +66,19 @@ $(FLOW_OUT)/3_pdn.odb: $(call stamp,$(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl) $(
 $(FLOW_OUT)/4_place.odb: $(call stamp,$(FLOW_OUT)/3_pdn.odb flow/place.tcl) $(FLOW_COMMON)
 	$(OPENROAD) flow/place.tcl > $(LOGS)/4_place.log 2>&1 || (tail -20 $(LOGS)/4_place.log; exit 1)
 
+# Clock tree, after the placement gate
+cts: $(FLOW_OUT)/5_cts.odb
+
+$(FLOW_OUT)/5_cts.odb: $(call stamp,$(FLOW_OUT)/4_place.odb flow/cts.tcl) $(FLOW_COMMON)
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 || (tail -20 $(LOGS)/5_cts.log; exit 1)
+
 # Timing at the slow corner, at the base period and at the ECO period
-report: $(FLOW_OUT)/4_place.odb
-	REPORT_STAGE=4_place CLK_PERIOD=$(CLK_PERIOD) ECO_PERIOD=$(ECO_PERIOD) \
-	    $(OPENROAD) flow/report.tcl > $(LOGS)/4_report.log 2>&1 || (tail -20 $(LOGS)/4_report.log; exit 1)
-	@cat $(FLOW_OUT)/reports/4_place_summary.txt
+REPORT_STAGE ?= 4_place
+
+report: $(FLOW_OUT)/$(REPORT_STAGE).odb
+	REPORT_STAGE=$(REPORT_STAGE) CLK_PERIOD=$(CLK_PERIOD) ECO_PERIOD=$(ECO_PERIOD) \
+	    $(OPENROAD) flow/report.tcl > $(LOGS)/$(REPORT_STAGE)_report.log 2>&1 || (tail -20 $(LOGS)/$(REPORT_STAGE)_report.log; exit 1)
+	@cat $(FLOW_OUT)/reports/$(REPORT_STAGE)_summary.txt
 
 # Gate on the placed design
 flow-checks: $(FLOW_OUT)/4_place.odb

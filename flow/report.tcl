@@ -6,6 +6,11 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set reports $out/reports
 file mkdir $reports
 
+# From the clock tree on, clocks are propagated and port budgets follow the registers' mean arrival
+if {$stage ne "4_place"} {
+    set ::clock_tree_built 1
+}
+
 set summary [open $reports/${stage}_summary.txt w]
 foreach period [list $::env(CLK_PERIOD) $::env(ECO_PERIOD)] {
     set ::env(CLK_PERIOD) $period
