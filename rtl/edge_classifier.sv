@@ -78,7 +78,7 @@ module edge_classifier #(
       assign candidate = contrast >= contrast_threshold;
     end
 
-    // East 7, 0, 1 and west 3, 4, 5; north 2 and south 6 are vertical
+    // Direction groups: east 7, 0 and 1, west 3, 4 and 5, vertical 2 and 6
     always_comb begin
       case (direction6[colorant])
         3'd7, 3'd0, 3'd1: group_offset = 3'd0;
