@@ -267,6 +267,7 @@ on write. An address not listed here ends with ``apb_pslverr``.
      - 15:0 table word; table ``paddr[12:11]`` (0 C, 1 M, 2 Y, 3 K), word ``paddr[10:2]``
 
 The counters wrap. A guarded clear is a write of any value to a counter, which sets it to 0.
+A clear in the same cycle as a counted event leaves the counter at 1, so no event is lost.
 A table word is written from ``apb_pwdata[15:0]`` and read as ``{16'b0, word}``. Table
 contents are undefined after a core reset.
 
@@ -314,9 +315,9 @@ The slave follows APB without wait-state limits. A transfer starts when ``apb_ps
 ``apb_penable`` are both high and no transfer is in progress; the setup phase is not needed,
 so a transfer first seen in its access phase is still served. The address, write flag and
 data are sampled in the first cycle of the access phase. ``apb_pready`` goes high for one
-cycle at the end. A transfer that reaches the core takes a few cycles of both clocks (about
-three ``pclk`` cycles plus three ``clk`` cycles at the plan's frequencies); the testbench
-must not rely on a count. A transfer while the core is in reset ends with ``apb_pslverr`` in
+cycle at the end. A transfer that reaches the core takes a few cycles of both clocks, about seven
+``pclk`` cycles of access phase for a register and nine for a table word at the plan's
+frequencies. The testbench must not rely on a count. A transfer while the core is in reset ends with ``apb_pslverr`` in
 the second cycle of its access phase.
 
 Requests that meet
@@ -396,9 +397,9 @@ when the release meets the synchronizer's setup time):
 - APB transfers end with ``apb_pslverr`` until the APB side has seen the core leave
   reset, about two ``clk`` and three ``pclk`` cycles after ``rst_n`` rises. A transfer in
   the first ``pclk`` cycle after ``rst_n`` rises always ends with ``apb_pslverr``.
-- ``apb_pready`` stays low while the APB side is in reset and for two ``pclk`` edges after
-  ``presetn`` rises. A transfer held in its access phase across the release is served
-  after it.
+- ``apb_pready`` stays low while the APB side is in reset and for at least three ``pclk``
+  edges after ``presetn`` rises. No transfer starts before the fourth edge. A transfer held
+  in its access phase across the release is served after it.
 - BIST accesses are ignored while the core is in reset.
 
 BIST
@@ -410,7 +411,7 @@ BIST gives the tester direct access to the nine macros through their own BIST pi
 2. Raise ``bist_en`` and hold it. The first access may be sampled at the eighth rising edge
    after the edge that first samples ``bist_en`` high.
 3. Each cycle, one access may be driven: ``bist_sel``, ``bist_addr`` and either
-   ``bist_we`` with ``bist_wdata`` or ``bist_re``. Writes and reads may follow each other
+   ``bist_we`` with ``bist_wdata`` or ``bist_re``. With both high the access is a write. Writes and reads may follow each other
    in consecutive cycles.
 4. A read returns its word on ``bist_rdata`` exactly three cycles after the edge that
    sampled ``bist_re``, zero-extended for the 16-bit macros. In every other cycle

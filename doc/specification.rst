@@ -160,7 +160,11 @@ At edge 3 the column register writes the next buffer at column x+2: the input li
 LB0, LB0's word into LB1, LB1's into LB2 and LB2's into LB3. The tag buffer is written with
 its word shifted by one tag, the input tag entering at bits 3:0. The write is three cycles
 after the read of the same column, and the read address is always ahead of every pending
-write address, so a read never meets a write to the same word.
+write address, so in a running strip a read never meets a write to the same word.
+After a strip start in mid-line or a line-length error within the first three columns of a
+line, the read of column 0 can meet the pending write of column 0 on one edge. The macro
+has no conflict handling and the word read is then undefined, but it only feeds context
+lines of the new strip, which produce no output.
 
 At the start of a strip the buffers hold lines of the previous strip. Lines 0 and 1 of the
 new strip produce no output, and line 2 onward never reads a word older than line 0 of the
@@ -333,7 +337,8 @@ the center tag's trap inhibit bit is 0, and there is a colorant d (not c) with a
 - ``pair_c_d`` (some neighbor holds c without d),
 - d is K, or ``max3_c <= P.d`` (c is not darker than d, so the lighter colorant spreads).
 
-When two colorants of equal level meet, both conditions hold on both sides and each spreads
+Trapping does not depend on ``smooth_enable`` or the smoothing inhibit bit, so a pixel
+classified flat still receives a trap. When two colorants of equal level meet, both conditions hold on both sides and each spreads
 one pixel into the other. The trap decision is registered at E7. At E8 a trapped colorant
 takes level ``max3_c`` and class TRAP, replacing the class from the edge rules.
 
@@ -348,7 +353,7 @@ Text thinning
 
 At E8, when ``thin_enable`` is 1, the center tag's object type is text (2), and the class of
 c is TEXT_E, TEXT_W or TEXT_V, the level of c is reduced by ``thin_amount``, saturating at
-0. Line art (type 3) is not thinned. Trapped colorants (class TRAP) are not thinned.
+0. This applies to every colorant, K included. Line art (type 3) is not thinned. Trapped colorants (class TRAP) are not thinned.
 
 Pulse tables
 ------------
@@ -399,8 +404,13 @@ reset. Pixels that arrive while the core is in reset are ignored and not counted
 A short or long line therefore stops the path at the point of detection, and the output
 never contains pixels computed from a misaligned line.
 
+A pixel is accepted only if ``enable`` is 1 in the cycle it arrives. A pixel in the cycle
+where ``enable`` is cleared is dropped and counted, with no line-length error.
+
 Status counters count strips started (at each accepted strip start), lines completed (at
-each accepted pixel of column 511), dropped pixels and line-length errors. Software detects
+each accepted pixel of column 511, the two context lines at each end of a strip included),
+dropped pixels and line-length errors. The counters are updated one cycle after the edge
+that accepts or drops the pixel. Software detects
 the end of a strip from the completed-line count and the strip height that it knows. The
 block has no end-of-strip marker.
 
