@@ -83,6 +83,14 @@ proc snap {value pitch} {
     return [expr {round($value / $pitch) * $pitch}]
 }
 
+proc snap_down {value pitch} {
+    return [expr {floor($value / $pitch) * $pitch}]
+}
+
+proc snap_up {value pitch} {
+    return [expr {ceil($value / $pitch) * $pitch}]
+}
+
 set channel 45.12
 set halo 20.0
 
@@ -90,7 +98,7 @@ set halo 20.0
 # edge, so the north row stays upright and the south row is mirrored, both facing the center.
 lassign [macro_size [find_macro *u_line_buffer0*]] line_width line_height
 set line_x0 $core_left
-set line_x1 [snap [expr {$core_left + $line_width + $channel}] 0.48]
+set line_x1 [snap_up [expr {$core_left + $line_width + $channel}] 0.48]
 set north_y [expr {$core_top - $line_height}]
 set south_y $core_bottom
 place_macro -macro_name [[find_macro *u_line_buffer0*] getName] -location [list $line_x0 $north_y] -orientation R0 -exact
@@ -101,11 +109,8 @@ set line_row_end [expr {$line_x1 + $line_width}]
 
 # Pulse tables in the north-east and south-east corners, pins toward the east band
 lassign [macro_size [find_macro *u_pulse_table0*]] table_width table_height
-set table_x1 [snap [expr {$core_right - $table_width}] 0.48]
-if {$table_x1 + $table_width > $core_right} {
-    set table_x1 [expr {$table_x1 - 0.48}]
-}
-set table_x0 [snap [expr {$table_x1 - $channel - $table_width}] 0.48]
+set table_x1 [snap_down [expr {$core_right - $table_width}] 0.48]
+set table_x0 [snap_down [expr {$table_x1 - $channel - $table_width}] 0.48]
 place_macro -macro_name [[find_macro *u_pulse_table0*] getName] -location [list $table_x0 [expr {$core_top - $table_height}]] -orientation R0 -exact
 place_macro -macro_name [[find_macro *u_pulse_table1*] getName] -location [list $table_x1 [expr {$core_top - $table_height}]] -orientation R0 -exact
 place_macro -macro_name [[find_macro *u_pulse_table3*] getName] -location [list $table_x0 $core_bottom] -orientation MX -exact
