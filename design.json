@@ -49,11 +49,26 @@
     "files": [
       "tb/edge_smoother_tb.sv"
     ],
-    "inc": [],
-    "data": [],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
+      "+test=features",
+      "+test=reconfig",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_resets +seed=1",
+      "+test=both_resets +seed=2",
+      "+test=bist",
+      "+test=malformed",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
