@@ -1,8 +1,9 @@
 // Neighborhood features of the center pixel, computed at E3 from the 3x3 part of the window
-// and carried with the center pixel through E6 to meet the gradient engines' results. The
-// 3x3 minimum and maximum of each colorant are decided bit by bit from the top, narrowing the
-// set of candidate pixels, so no wide multiplexers are needed. The pair flags mark a neighbor
-// that holds colorant c without colorant d, and the text flag any text or line-art pixel.
+// and carried with the center pixel through E6 to meet the gradient engines' results. Each
+// column's minimum, maximum and threshold flags are computed once, as the column enters the
+// window, and shifted with it; the 3x3 results then combine three registered columns. The
+// pair flags mark a neighbor that holds colorant c without colorant d, and the text flag any
+// text or line-art pixel.
 module neighborhood (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -34,10 +35,10 @@ module neighborhood (
     logic            text_near;
   } features_t;
 
-  // Minimum and maximum of nine levels, given as one 9-bit vector per bit, decided from the top
-  function automatic logic [7:0] minimum9(input logic [7:0][8:0] bit_planes);
-    logic [8:0] candidate;
-    logic [8:0] zero;
+  // Minimum and maximum of three levels, given as one 3-bit vector per bit, decided from the top
+  function automatic logic [7:0] minimum3(input logic [7:0][2:0] bit_planes);
+    logic [2:0] candidate;
+    logic [2:0] zero;
     logic [7:0] result;
     candidate = '1;
     for (int bit_index = 7; bit_index >= 0; bit_index--) begin
@@ -50,9 +51,9 @@ module neighborhood (
     return result;
   endfunction
 
-  function automatic logic [7:0] maximum9(input logic [7:0][8:0] bit_planes);
-    logic [8:0] candidate;
-    logic [8:0] one;
+  function automatic logic [7:0] maximum3(input logic [7:0][2:0] bit_planes);
+    logic [2:0] candidate;
+    logic [2:0] one;
     logic [7:0] result;
     candidate = '1;
     for (int bit_index = 7; bit_index >= 0; bit_index--) begin
@@ -120,20 +121,21 @@ module neighborhood (
     .gated_clk   (stage6_clk)
   );
 
-  // Minimum and maximum per colorant
-  features_t features3_next;
+  // Column minimum and maximum of the newest column
+  logic [3:0][7:0] entering_minimum;
+  logic [3:0][7:0] entering_maximum;
 
-  for (genvar colorant = 0; colorant < 4; colorant++) begin : g_colorant
-    logic [7:0][8:0] bit_planes;
+  for (genvar colorant = 0; colorant < 4; colorant++) begin : g_entering_extremes
+    logic [7:0][2:0] bit_planes;
 
-    for (genvar position = 0; position < 9; position++) begin : g_position
+    for (genvar row = 1; row <= 3; row++) begin : g_row
       for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_bit
-        assign bit_planes[bit_index][position] = window[1 + position / 3][1 + position % 3][8*colorant + bit_index];
+        assign bit_planes[bit_index][row - 1] = window[row][4][8*colorant + bit_index];
       end
     end
 
-    assign features3_next.minimum[colorant] = minimum9(bit_planes);
-    assign features3_next.maximum[colorant] = maximum9(bit_planes);
+    assign entering_minimum[colorant] = minimum3(bit_planes);
+    assign entering_maximum[colorant] = maximum3(bit_planes);
   end
 
   // Threshold flags of the newest column
@@ -161,6 +163,37 @@ module neighborhood (
     end else begin
       flags <= {entering_flags, flags[3:2]};
     end
+  end
+
+  logic [3:1][3:0][7:0] column_minimum;
+  logic [3:1][3:0][7:0] column_maximum;
+
+  always_ff @(posedge stage3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_minimum <= '0;
+      column_maximum <= '0;
+    end else begin
+      column_minimum <= {entering_minimum, column_minimum[3:2]};
+      column_maximum <= {entering_maximum, column_maximum[3:2]};
+    end
+  end
+
+  // 3x3 minimum and maximum from the three columns
+  features_t features3_next;
+
+  for (genvar colorant = 0; colorant < 4; colorant++) begin : g_colorant
+    logic [7:0][2:0] minimum_planes;
+    logic [7:0][2:0] maximum_planes;
+
+    for (genvar column = 1; column <= 3; column++) begin : g_column
+      for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_bit
+        assign minimum_planes[bit_index][column - 1] = column_minimum[column][colorant][bit_index];
+        assign maximum_planes[bit_index][column - 1] = column_maximum[column][colorant][bit_index];
+      end
+    end
+
+    assign features3_next.minimum[colorant] = minimum3(minimum_planes);
+    assign features3_next.maximum[colorant] = maximum3(maximum_planes);
   end
 
   // Pair flags over the eight neighbors
