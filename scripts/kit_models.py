@@ -1,0 +1,52 @@
+"""Run-time copy of the kit's cell and SRAM models for Icarus."""
+import os
+import re
+import sys
+from pathlib import Path
+
+MACROS = ("RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist",
+          "RM_IHPSG13_1P_512x16_c2_bm_bist")
+SRAM_CORES = ("RM_IHPSG13_2P_core_behavioral_bm_bist_ideal", "RM_IHPSG13_1P_core_behavioral_bm_bist")
+
+# Flop and latch outputs in the kit's models
+STATE_OUTPUT = re.compile(r"buf \((Q|Q_N), (int_fwire_IQN?)\);")
+
+# Conditional edge paths that Icarus rejects: the ifnone line and the path under it
+IFNONE_PATH = re.compile(r"^\s*ifnone\s*\n.*\n", re.MULTILINE)
+
+
+def fail(message):
+    print(f"FAIL {message}")
+    sys.exit(1)
+
+
+def write_models(folder, q_delay_ns=0.1):
+    """Writes the patched cell models into folder and returns every model file to compile."""
+    root = os.environ.get("PDK_ROOT")
+    if not root:
+        fail("PDK_ROOT is not set")
+    stdcell = Path(root) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
+    sram = Path(root) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+    sources = [stdcell / "sg13g2_stdcell.v", stdcell / "sg13g2_udp.v"]
+    sources += [sram / f"{name}.v" for name in MACROS + SRAM_CORES]
+    for source in sources:
+        if not source.is_file():
+            fail(f"missing kit model {source}")
+
+    text = sources[0].read_text()
+
+    # Icarus stops on an ifnone over an edge-sensitive path ("sorry: ifnone with an
+    # edge-sensitive path is not supported"). Those paths carry zero delays, so we drop them.
+    text, paths = IFNONE_PATH.subn("", text)
+
+    # With zero-delay clock buffers and gates, a flop behind more of them samples its
+    # neighbour's new Q and a shift loses a bit. A small Q delay moves every flop's update
+    # after the whole clock edge has settled.
+    text, outputs = STATE_OUTPUT.subn(rf"buf #({q_delay_ns}) (\1, \2);", text)
+    if paths == 0 or outputs == 0:
+        fail(f"kit cell models changed: {paths} ifnone paths, {outputs} flop outputs patched")
+
+    folder.mkdir(parents=True, exist_ok=True)
+    cells = folder / "sg13g2_stdcell_icarus.v"
+    cells.write_text(text)
+    return [cells] + sources[1:]

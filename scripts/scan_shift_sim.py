@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+"""Scan shift simulation of every chain in a stitched netlist (Icarus, kit cell models)."""
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+from kit_models import fail, write_models
+
+CHAIN_LINE = re.compile(r"^chain (\d+) (\w+) +(\d+) flops, first .*, last .*$")
+RESULT_LINE = re.compile(r"^chain (\d+) (PASS|FAIL) ")
+SCAN_FLOP = re.compile(r"^\s*(sg13g2_sdf\w+)\s+\S+\s*\(", re.MULTILINE)
+CHAINS = 9
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains", default="build/flow/reports/scan_chains.txt")
+    parser.add_argument("--out", default="build/checks/scan")
+    parser.add_argument("--timeout", type=int, default=1200)
+    return parser.parse_args()
+
+
+def chain_lengths(path):
+    if not path.is_file():
+        fail(f"missing chain report {path}")
+    lengths = {}
+    for line in path.read_text().splitlines():
+        match = CHAIN_LINE.match(line)
+        if not match:
+            fail(f"unparsed line in {path}: {line}")
+        lengths[int(match.group(1))] = int(match.group(3))
+    if sorted(lengths) != list(range(CHAINS)):
+        fail(f"{path} lists chains {sorted(lengths)}, not 0 to {CHAINS - 1}")
+    return [lengths[chain] for chain in range(CHAINS)]
+
+
+def main():
+    arguments = parse_arguments()
+    netlist = Path(arguments.netlist)
+    out = Path(arguments.out)
+    if not netlist.is_file():
+        fail(f"missing netlist {netlist}")
+    lengths = chain_lengths(Path(arguments.chains))
+
+    # Every scan flop of the netlist on some chain
+    flops = len(SCAN_FLOP.findall(netlist.read_text()))
+    print(f"netlist {netlist}: {flops} scan flops, chains {' '.join(map(str, lengths))} (sum {sum(lengths)})")
+    if flops != sum(lengths):
+        fail(f"{flops} scan flops in the netlist, {sum(lengths)} on the chains")
+
+    # Build and run
+    models = write_models(out / "models")
+    bench = Path(__file__).with_name("scan_shift_tb.sv")
+    binary = out / "scan_shift.vvp"
+    compile_log = out / "compile.log"
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_shift_tb", "-o", str(binary),
+               str(bench), str(netlist)] + [str(model) for model in models]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=arguments.timeout)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"iverilog did not run: {error}")
+    compile_log.write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        print(result.stderr[-3000:])
+        fail(f"iverilog exit {result.returncode}, see {compile_log}")
+
+    plusargs = [f"+length{chain}={length}" for chain, length in enumerate(lengths)]
+    try:
+        result = subprocess.run(["vvp", "-n", str(binary)] + plusargs, capture_output=True, text=True,
+                                timeout=arguments.timeout)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"vvp did not finish: {error}")
+    (out / "simulation.log").write_text(result.stdout + result.stderr)
+
+    # Verdict: one line a chain and the summary, nothing else unexplained
+    lines = result.stdout.splitlines()
+    results = {int(match.group(1)): match.group(2) for match in map(RESULT_LINE.match, lines) if match}
+    for line in lines:
+        print(line)
+    if result.returncode != 0 or sorted(results) != list(range(CHAINS)):
+        fail(f"simulation exit {result.returncode}, results for chains {sorted(results)}")
+    summary = [line for line in lines if line.startswith("SCAN ")]
+    if len(summary) != 1:
+        fail("no summary line from the simulation")
+    if not summary[0].startswith("SCAN PASS") or "FAIL" in results.values():
+        print("scan_shift_sim: FAIL")
+        sys.exit(1)
+    print("scan_shift_sim: PASS")
+
+
+if __name__ == "__main__":
+    main()
