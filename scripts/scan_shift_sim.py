@@ -2,11 +2,10 @@
 """Scan shift simulation of every chain in a stitched netlist (Icarus, kit cell models)."""
 import argparse
 import re
-import subprocess
 import sys
 from pathlib import Path
 
-from kit_models import fail, write_models
+from icarus import fail, simulate
 
 CHAIN_LINE = re.compile(r"^chain (\d+) (\w+) +(\d+) flops, first .*, last .*$")
 RESULT_LINE = re.compile(r"^chain (\d+) (PASS|FAIL) ")
@@ -51,40 +50,18 @@ def main():
     if flops != sum(lengths):
         fail(f"{flops} scan flops in the netlist, {sum(lengths)} on the chains")
 
-    # Build and run
-    models = write_models(out / "models")
-    bench = Path(__file__).with_name("scan_shift_tb.sv")
-    binary = out / "scan_shift.vvp"
-    compile_log = out / "compile.log"
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_shift_tb", "-o", str(binary),
-               str(bench), str(netlist)] + [str(model) for model in models]
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=arguments.timeout)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        fail(f"iverilog did not run: {error}")
-    compile_log.write_text(result.stdout + result.stderr)
-    if result.returncode != 0:
-        print(result.stderr[-3000:])
-        fail(f"iverilog exit {result.returncode}, see {compile_log}")
-
+    out.mkdir(parents=True, exist_ok=True)
     plusargs = [f"+length{chain}={length}" for chain, length in enumerate(lengths)]
-    try:
-        result = subprocess.run(["vvp", "-n", str(binary)] + plusargs, capture_output=True, text=True,
-                                timeout=arguments.timeout)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        fail(f"vvp did not finish: {error}")
-    (out / "simulation.log").write_text(result.stdout + result.stderr)
-
-    # Verdict: one line a chain and the summary, nothing else unexplained
-    lines = result.stdout.splitlines()
-    results = {int(match.group(1)): match.group(2) for match in map(RESULT_LINE.match, lines) if match}
+    lines = simulate(Path(__file__).with_name("scan_shift_tb.sv"), "scan_shift_tb", [netlist], out,
+                     plusargs, arguments.timeout)
     for line in lines:
         print(line)
-    if result.returncode != 0 or sorted(results) != list(range(CHAINS)):
-        fail(f"simulation exit {result.returncode}, results for chains {sorted(results)}")
+
+    # One line a chain and one summary
+    results = {int(match.group(1)): match.group(2) for match in map(RESULT_LINE.match, lines) if match}
     summary = [line for line in lines if line.startswith("SCAN ")]
-    if len(summary) != 1:
-        fail("no summary line from the simulation")
+    if sorted(results) != list(range(CHAINS)) or len(summary) != 1:
+        fail(f"results for chains {sorted(results)}, {len(summary)} summary lines")
     if not summary[0].startswith("SCAN PASS") or "FAIL" in results.values():
         print("scan_shift_sim: FAIL")
         sys.exit(1)

@@ -1,6 +1,7 @@
-"""Run-time copy of the kit's cell and SRAM models for Icarus."""
+"""Icarus runs of a gate netlist with a run-time copy of the kit's cell and SRAM models."""
 import os
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -50,3 +51,36 @@ def write_models(folder, q_delay_ns=0.1):
     cells = folder / "sg13g2_stdcell_icarus.v"
     cells.write_text(text)
     return [cells] + sources[1:]
+
+
+def run(command, log, timeout):
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"{command[0]} did not finish: {error}")
+    log.write_text(result.stdout + result.stderr)
+    return result
+
+
+def simulate(bench, top, design, out, plusargs=(), timeout=1200):
+    """Compiles bench and design files with the kit's models (SRAMs in their functional view)
+    and returns the simulation's output lines."""
+    for source in design:
+        if not Path(source).is_file():
+            fail(f"missing design file {source}")
+    models = write_models(out / "models")
+    binary = out / f"{top}.vvp"
+
+    # The SRAM wrappers' concurrent assertions are beyond Icarus, so only its supported subset is kept
+    command = ["iverilog", "-g2012", "-gsupported-assertions", "-DFUNCTIONAL", "-s", top, "-o", str(binary),
+               str(bench)] + [str(source) for source in design]
+    result = run(command + [str(model) for model in models], out / "compile.log", timeout)
+    if result.returncode != 0:
+        print(result.stderr[-3000:])
+        fail(f"iverilog exit {result.returncode}, see {out / 'compile.log'}")
+
+    result = run(["vvp", "-n", str(binary)] + list(plusargs), out / "simulation.log", timeout)
+    if result.returncode != 0:
+        print(result.stdout[-3000:] + result.stderr[-3000:])
+        fail(f"vvp exit {result.returncode}, see {out / 'simulation.log'}")
+    return result.stdout.splitlines()
