@@ -36,7 +36,7 @@ $(STAMPS)/settings.sha: FORCE
 	@echo "$(GRAD_PLANES) $(CLK_PERIOD) $(CORE_UTILIZATION) $(PLACE_DENSITY) $(RTL_FILES)" | cmp -s - $@ || \
 	    echo "$(GRAD_PLANES) $(CLK_PERIOD) $(CORE_UTILIZATION) $(PLACE_DENSITY) $(RTL_FILES)" > $@
 
-.PHONY: FORCE synth floorplan pdn place cts report flow-checks early check-floorplan ci-flow ci clean-flow
+.PHONY: model-test test signoff-function FORCE synth floorplan pdn place cts report flow-checks early check-floorplan ci-flow ci clean-flow
 
 # Synthesis
 synth: $(FLOW_OUT)/synth.v
@@ -103,7 +103,23 @@ image: $(FLOW_OUT)/4_place.odb
 # Continuous integration: the flow through global placement and its gates
 ci-flow: place flow-checks check-floorplan early report
 
-ci: ci-flow
+# Reference model, its cases and the testbench
+include tb/bench.mk
+
+SIGNOFF_THREADS ?= 4
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) -m model.make_cases --check
+
+test: model-test bench
+
+# Sign-off's function checks on the RTL: bench, coverage and mutants
+signoff-function:
+	signoff run signoff/edge_smoother.toml --only lock,design,bench,coverage,mutants \
+	    -j $(SIGNOFF_THREADS) --out build/signoff-function
+
+ci: model-test signoff-function ci-flow
 
 clean-flow:
 	rm -rf $(FLOW_OUT)/stamps $(FLOW_OUT)/*.odb $(FLOW_OUT)/synth*
