@@ -1,0 +1,62 @@
+# Project's own sign-off checks, included by the main Makefile
+
+FLOW_OUT   ?= build/flow
+CHECKS_OUT ?= build/checks
+PYTHON     ?= python3
+PYTHON_EXE ?= python3
+
+# Stages judged by default; a missing database fails the check
+SCAN_STAGES   ?= 4_place 6_final
+XPROP_DESIGNS ?= rtl synth 6_final
+SKEW_STAGE    ?= 6_final
+SKEW_CORNERS  ?= slow typ fast
+TM2_GDS       ?= $(FLOW_OUT)/6_final.gds
+
+# No check depends on a flow target, so that a check never starts the flow. Each reads the
+# flow's files as they stand and fails on a missing one.
+.PHONY: own-checks check-scan check-xprop check-port-skew check-tm2
+
+own-checks: check-scan check-xprop check-port-skew check-tm2
+
+# Gate netlist of a flow database, written into a check's own folder
+define write_netlist
+	@mkdir -p $(2)
+	@test -f $(FLOW_OUT)/$(1).odb || { echo "FAIL missing $(FLOW_OUT)/$(1).odb"; exit 1; }
+	printf 'read_db %s\nwrite_verilog %s\n' $(FLOW_OUT)/$(1).odb $(2)/netlist.v > $(2)/netlist.tcl
+	openroad -no_init -exit $(2)/netlist.tcl > $(2)/netlist.log 2>&1 || (tail -5 $(2)/netlist.log; exit 1)
+endef
+
+# Scan shift through every chain
+check-scan: $(addprefix check-scan-,$(SCAN_STAGES))
+
+check-scan-%:
+	$(call write_netlist,$*,$(CHECKS_OUT)/scan_$*)
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(CHECKS_OUT)/scan_$*/netlist.v \
+	    --chains $(FLOW_OUT)/reports/scan_chains.txt --out $(CHECKS_OUT)/scan_$*
+
+# Outputs known after reset, on RTL, the synthesized netlist and the final netlist
+check-xprop: $(addprefix check-xprop-,$(XPROP_DESIGNS))
+
+check-xprop-rtl:
+	$(PYTHON) scripts/four_state_sim.py --rtl design.json --out $(CHECKS_OUT)/xprop_rtl
+
+check-xprop-synth:
+	$(PYTHON) scripts/four_state_sim.py --netlist $(FLOW_OUT)/synth.v --out $(CHECKS_OUT)/xprop_synth
+
+check-xprop-%:
+	$(call write_netlist,$*,$(CHECKS_OUT)/xprop_$*)
+	$(PYTHON) scripts/four_state_sim.py --netlist $(CHECKS_OUT)/xprop_$*/netlist.v --out $(CHECKS_OUT)/xprop_$*
+
+# Port registers against the mean clock arrival, one corner a session
+check-port-skew: $(addprefix check-port-skew-,$(SKEW_CORNERS))
+
+check-port-skew-%:
+	@mkdir -p $(CHECKS_OUT)
+	CORNER=$* DATABASE=$(FLOW_OUT)/$(SKEW_STAGE).odb CHECKS_OUT=$(CHECKS_OUT) SPEF=$(wildcard $(FLOW_OUT)/$(SKEW_STAGE).spef) \
+	    openroad -no_init -exit scripts/port_skew.tcl > $(CHECKS_OUT)/port_skew_$(SKEW_STAGE)_$*.log 2>&1 || \
+	    (grep -v '^\[INFO' $(CHECKS_OUT)/port_skew_$(SKEW_STAGE)_$*.log | tail -20; exit 1)
+	@sed -n '/^port_skew corner/,$$p' $(CHECKS_OUT)/port_skew_$(SKEW_STAGE)_$*.log
+
+# TopMetal2 wide-line spacing
+check-tm2:
+	$(PYTHON_EXE) scripts/check_tm2.py --gds $(TM2_GDS) --markers $(CHECKS_OUT)/tm2_markers.txt
