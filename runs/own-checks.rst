@@ -1,0 +1,142 @@
+Own sign-off checks: first runs and forced failures
+===================================================
+
+The project's own checks cover what ``signoff`` does not: a scan shift through every
+chain, a four-state simulation after reset, the clock arrival of the port registers
+and the SRAM clock pins at each corner, and the TopMetal2 spacing of wide lines. They
+run from ``scripts/checks.mk`` (``make own-checks``). The routed database and its GDS
+did not exist yet, so every figure below comes from the placed database, the clock
+tree database and the synthesized netlist of the same build.
+
+Icarus and the kit's cell models
+--------------------------------
+
+Icarus stops on the kit's standard-cell models::
+
+    sg13g2_stdcell.v:42: sorry: ifnone with an edge-sensitive path is not supported.
+
+The two simulations compile a run-time copy of the models under ``build/checks``
+without those ``ifnone`` paths, which carry zero delays. With that fix alone, the scan
+shift on the clock-tree netlist lost bits in two chains, because a flop behind more
+zero-delay clock buffers sampled its neighbour's new Q::
+
+    chain 2 FAIL length 401, walking one out after 398 shifts, 41 of 165 bits wrong (0 unknown), first at shift 401
+    chain 7 FAIL length 402, walking one out after 396 shifts, 19 of 164 bits wrong (0 unknown), first at shift 429
+
+The copy therefore also gives every flop and latch output a 0.1 ns delay, and all nine
+chains then passed on the same netlist. The RTL compiles with
+``-gsupported-assertions``, which keeps Icarus away from the SRAM wrappers' concurrent
+assertions. None of this touches the repository's RTL or the kit.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - scan shift
+     - placed netlist, clock-tree netlist
+     - pass, nine chains (397, 398, 397, 398, 397, 399, 398, 398 on ``clk``, 78 on
+       ``pclk``), 3,260 scan flops, each walking one out after exactly its chain's length
+       in 561 shifts
+   * - four-state
+     - RTL, synthesized netlist, placed and clock-tree netlists
+     - pass, 309 samples with every output known, six APB reads (PARAMS reads 4, the
+       unmapped address ends with ``apb_pslverr``). Before reset 45 of 77 output bits
+       of the synthesized netlist were unknown.
+   * - port skew
+     - clock-tree database, placement parasitics
+     - pass at all three corners, 267 port registers, see below
+   * - TopMetal2
+     - no GDS yet
+     - fails as it must, ``FAIL missing GDS build/flow/6_final.gds``
+
+Clock arrivals on the clock-tree database of 06:12, nominal delays without the OCV
+derates (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` registers min / mean / max
+     - ``pclk`` mean
+     - SRAM pins mean, against the ``clk`` mean
+     - largest port-register offset
+   * - slow
+     - 1.852 / 2.127 / 2.319
+     - 0.821
+     - +0.029
+     - -0.262 (``u_strip_input.strip_event``)
+   * - typical
+     - 1.240 / 1.450 / 1.592
+     - 0.530
+     - +0.012
+     - -0.196
+   * - fast
+     - 0.909 / 1.065 / 1.182
+     - 0.362
+     - +0.016
+     - -0.142
+
+The SRAM clock pins arrive with the registers, not about 0.5 ns ahead of them as the
+clock plan wants. That tree is not the planned one and is not frozen, and the script
+only reports this figure.
+
+Each check seen to fail
+-----------------------
+
+Scan shift, on a copy of the placed netlist with one flop's ``SCD`` tied low in chain 6::
+
+    chain 6 FAIL length 398, walking one not seen, 81 of 164 bits wrong (0 unknown), first at shift 399
+    SCAN FAIL 9 chains, 561 shifts
+    scan_shift_sim: FAIL
+
+Four-state, on a copy of the synthesized netlist with the ``vm_valid`` register's D
+tied to ``1'bx``. The first attempt passed, which showed a fault in the testbench: the
+outputs were packed into 76 bits for 77, and ``vm_valid`` fell off the top. With the
+width fixed::
+
+    UNKNOWN at 187.050 ns (clk): vm_valid x vm_sol 0 vm_sos 0 apb_pready 0 apb_pslverr 0 vm_data 0000000000 bist_rdata 00000000
+    FOUR STATE FAIL 309 samples, 294 with an unknown output, 6 reads
+    four_state_sim: FAIL
+
+Port skew, with the limit set to 1 ps (``LIMIT_NS=0.001``)::
+
+    port_skew slow: FAIL 267 of 267 port registers more than 0.001 ns from the mean
+
+TopMetal2, on GDS files drawn for the purpose, each with two 100 um lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lines
+     - result
+   * - 10 um and 10 um wide, 3 um apart
+     - FAIL, 2 markers (one from each wide line)
+   * - 10 um and 2 um wide, 3 um apart
+     - FAIL, 1 marker
+   * - 10 um and 10 um wide, 6 um apart
+     - pass
+   * - 4 um and 4 um wide, 3 um apart
+     - pass
+   * - 10 um wide, 3 um apart over a 40 um run
+     - pass
+   * - no TopMetal2
+     - pass, 0 shapes
+
+The first version passed the 3 um pair, because KLayout's shielding counted the wide
+part's own outline as a shield. The check now measures without shielding.
+
+A missing database, GDS, chain report, layer name or design file fails with a
+``FAIL missing`` line, and a compile error, a crash, a time-out or a missing summary
+line fails too.
+
+Not run
+-------
+
+Every check on the routed database, its netlist and its GDS, which did not exist yet.
+The parasitic extraction path of ``port_skew.tcl`` (used when the routed database comes
+without a SPEF) has not run. The port-skew figures rest on placement parasitics.
