@@ -18,7 +18,7 @@ Icarus stops on the kit's standard-cell models::
 The two simulations compile a run-time copy of the models under ``build/checks``
 without those ``ifnone`` paths, which carry zero delays. With that fix alone, the scan
 shift on the clock-tree netlist lost bits in two chains, because a flop behind more
-zero-delay clock buffers sampled its neighbour's new Q::
+zero-delay clock buffers sampled its neighbor's new Q::
 
     chain 2 FAIL length 401, walking one out after 398 shifts, 41 of 165 bits wrong (0 unknown), first at shift 401
     chain 7 FAIL length 402, walking one out after 396 shifts, 19 of 164 bits wrong (0 unknown), first at shift 429

@@ -5,7 +5,7 @@ CHECKS_OUT ?= build/checks
 PYTHON     ?= python3
 PYTHON_EXE ?= python3
 
-# Stages judged by default; a missing database fails the check
+# Stages judged by default. A missing database fails its check.
 SCAN_STAGES   ?= 4_place 6_final
 XPROP_DESIGNS ?= rtl synth 6_final
 SKEW_STAGE    ?= 6_final

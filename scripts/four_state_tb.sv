@@ -91,7 +91,7 @@ module four_state_tb;
     if (checking)
       sample("pclk");
 
-  // Register read; the data is judged only for being known
+  // Register read, judged only for known data
   task automatic read(logic [13:0] address);
     int cycles = 0;
     @(posedge pclk);

@@ -41,7 +41,7 @@ def write_models(folder, q_delay_ns=0.1):
     text, paths = IFNONE_PATH.subn("", text)
 
     # With zero-delay clock buffers and gates, a flop behind more of them samples its
-    # neighbour's new Q and a shift loses a bit. A small Q delay moves every flop's update
+    # neighbor's new Q and a shift loses a bit. A small Q delay moves every flop's update
     # after the whole clock edge has settled.
     text, outputs = STATE_OUTPUT.subn(rf"buf #({q_delay_ns}) (\1, \2);", text)
     if paths == 0 or outputs == 0:

@@ -52,7 +52,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     set parasitics "estimated from placement"
 }
 
-# Arrivals are nominal: the OCV derates would only widen every figure by 5%
+# Arrivals are nominal, because the OCV derates would only scale every figure by 5%
 unset_timing_derate
 
 proc arrival {pin} {
