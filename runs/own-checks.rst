@@ -41,7 +41,7 @@ Results
      - placed netlist, clock-tree netlist
      - pass, nine chains (397, 398, 397, 398, 397, 399, 398, 398 on ``clk``, 78 on
        ``pclk``), 3,260 scan flops, each walking one out after exactly its chain's length
-       in 561 shifts
+       in 561 shifts of its own clock, with the other clock stopped
    * - four-state
      - RTL, synthesized netlist, placed and clock-tree netlists
      - pass, 309 samples with every output known, six APB reads (PARAMS reads 4, the
@@ -90,9 +90,16 @@ Each check seen to fail
 
 Scan shift, on a copy of the placed netlist with one flop's ``SCD`` tied low in chain 6::
 
-    chain 6 FAIL length 398, walking one not seen, 81 of 164 bits wrong (0 unknown), first at shift 399
+    chain 6 FAIL  clk, length 398, walking one not seen, 81 of 164 bits wrong (0 unknown), first at shift 399
     SCAN FAIL 9 chains, 561 shifts
     scan_shift_sim: FAIL
+
+Each clock runs alone while its own chains shift, so a chain that crosses into the
+other domain stops. With a chain report that gives chain 0 to ``pclk`` and chain 8 to
+``clk``::
+
+    chain 0 FAIL pclk, length 397, walking one not seen, 81 of 165 bits wrong (0 unknown), first at shift 398
+    chain 8 FAIL  clk, length 78, walking one not seen, 484 of 484 bits wrong (484 unknown), first at shift 78
 
 Four-state, on a copy of the synthesized netlist with the ``vm_valid`` register's D
 tied to ``1'bx``. The first attempt passed, which showed a fault in the testbench: the

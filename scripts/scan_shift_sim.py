@@ -25,15 +25,15 @@ def parse_arguments():
 def chain_lengths(path):
     if not path.is_file():
         fail(f"missing chain report {path}")
-    lengths = {}
+    chains = {}
     for line in path.read_text().splitlines():
         match = CHAIN_LINE.match(line)
-        if not match:
+        if not match or match.group(2) not in ("clk", "pclk"):
             fail(f"unparsed line in {path}: {line}")
-        lengths[int(match.group(1))] = int(match.group(3))
-    if sorted(lengths) != list(range(CHAINS)):
-        fail(f"{path} lists chains {sorted(lengths)}, not 0 to {CHAINS - 1}")
-    return [lengths[chain] for chain in range(CHAINS)]
+        chains[int(match.group(1))] = (match.group(2), int(match.group(3)))
+    if sorted(chains) != list(range(CHAINS)):
+        fail(f"{path} lists chains {sorted(chains)}, not 0 to {CHAINS - 1}")
+    return [chains[chain] for chain in range(CHAINS)]
 
 
 def main():
@@ -42,7 +42,8 @@ def main():
     out = Path(arguments.out)
     if not netlist.is_file():
         fail(f"missing netlist {netlist}")
-    lengths = chain_lengths(Path(arguments.chains))
+    chains = chain_lengths(Path(arguments.chains))
+    lengths = [length for clock, length in chains]
 
     # Every scan flop of the netlist on some chain
     flops = len(SCAN_FLOP.findall(netlist.read_text()))
@@ -52,6 +53,7 @@ def main():
 
     out.mkdir(parents=True, exist_ok=True)
     plusargs = [f"+length{chain}={length}" for chain, length in enumerate(lengths)]
+    plusargs.append("+pclk_chains=" + "".join("1" if clock == "pclk" else "0" for clock, length in reversed(chains)))
     lines = simulate(Path(__file__).with_name("scan_shift_tb.sv"), "scan_shift_tb", [netlist], out,
                      plusargs, arguments.timeout)
     for line in lines:

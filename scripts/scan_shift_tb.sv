@@ -16,17 +16,21 @@ module scan_shift_tb;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
+  bit clk_running = 1'b0;
+  bit pclk_running = 1'b0;
   logic [8:0] scan_in = '0;
   wire [8:0] scan_out;
 
   int length [CHAINS];
   int longest;
   int shifts;
+  logic [CHAINS-1:0] pclk_chains;
   logic pattern [0:MOST_SHIFTS];
   logic [CHAINS-1:0] captured [0:MOST_SHIFTS];
 
-  always #(PERIOD_NS / 2) clk = ~clk;
-  always #(PERIOD_NS / 2) pclk = ~pclk;
+  // Each clock runs alone while its own chains shift, so a flop of the other domain stops its chain
+  always #(PERIOD_NS / 2) clk = clk_running ? ~clk : 1'b0;
+  always #(PERIOD_NS / 2) pclk = pclk_running ? ~pclk : 1'b0;
 
   // Functional inputs idle, resets released, shift mode
   edge_smoother dut (
@@ -71,9 +75,33 @@ module scan_shift_tb;
     return index != ZERO_AT;
   endfunction
 
+  // After edge e, a chain of length L shows pattern bit e - L
+  task automatic shift(bit on_pclk);
+    logic [CHAINS-1:0] mask;
+    mask = on_pclk ? pclk_chains : ~pclk_chains;
+    clk_running = !on_pclk;
+    pclk_running = on_pclk;
+    scan_in = {CHAINS{pattern[0]}};
+    for (int edge_count = 1; edge_count <= shifts; edge_count++) begin
+      if (on_pclk)
+        @(negedge pclk);
+      else
+        @(negedge clk);
+      captured[edge_count] = (captured[edge_count] & ~mask) | (scan_out & mask);
+      if (edge_count < shifts)
+        scan_in = {CHAINS{pattern[edge_count]}};
+    end
+    clk_running = 1'b0;
+    pclk_running = 1'b0;
+  endtask
+
   // Shifts until the whole pattern has left the longest chain
   initial begin
     longest = 0;
+    if (!$value$plusargs("pclk_chains=%b", pclk_chains)) begin
+      $display("SCAN FAIL no +pclk_chains given");
+      $finish;
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
       int given;
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), given)) begin
@@ -93,14 +121,10 @@ module scan_shift_tb;
     for (int index = 0; index < shifts; index++)
       pattern[index] = index < PATTERN ? pattern_bit(index) : 1'b0;
 
-    // After edge e, a chain of length L shows pattern bit e - L
-    scan_in = {CHAINS{pattern[0]}};
-    for (int edge_count = 1; edge_count <= shifts; edge_count++) begin
-      @(negedge clk);
-      captured[edge_count] = scan_out;
-      if (edge_count < shifts)
-        scan_in = {CHAINS{pattern[edge_count]}};
-    end
+    for (int index = 0; index <= shifts; index++)
+      captured[index] = 'x;
+    shift(1'b0);
+    shift(1'b1);
     report();
     $finish;
   end
@@ -141,11 +165,12 @@ module scan_shift_tb;
       else
         walking = $sformatf("walking one out after %0d shifts", one_after);
       if (mismatches == 0 && one_after == length[chain])
-        $display("chain %0d PASS length %0d, %s", chain, length[chain], walking);
+        $display("chain %0d PASS %s, length %0d, %s", chain, pclk_chains[chain] ? "pclk" : "clk", length[chain], walking);
       else begin
         failures++;
-        $display("chain %0d FAIL length %0d, %s, %0d of %0d bits wrong (%0d unknown), first at shift %0d",
-                 chain, length[chain], walking, mismatches, shifts - length[chain] + 1, unknown, first_bad);
+        $display("chain %0d FAIL %s, length %0d, %s, %0d of %0d bits wrong (%0d unknown), first at shift %0d",
+                 chain, pclk_chains[chain] ? "pclk" : "clk", length[chain], walking, mismatches,
+                 shifts - length[chain] + 1, unknown, first_bad);
       end
     end
     $display("SCAN %s %0d chains, %0d shifts", failures == 0 ? "PASS" : "FAIL", CHAINS, shifts);
