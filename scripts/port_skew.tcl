@@ -158,6 +158,9 @@ puts $table [format "%-5s %-4s %8s %8s  %-40s %s" clock side arrival offset port
 set misses 0
 set worst 0.0
 foreach name [lsort [dict keys $side_of]] {
+    if {![dict exists $clock_of $name]} {
+        error "port register $name is clocked by neither clk nor pclk"
+    }
     set clock [dict get $clock_of $name]
     set offset [expr {[dict get $register_arrival $name] - [dict get $mean_of $clock]}]
     set line [format "%-5s %-4s %8.3f %+8.3f  %-40s %s" $clock [dict get $side_of $name] \
