@@ -346,7 +346,7 @@
         check_value("apb_pslverr in APB reset", 0, apb_pslverr);
         check_value("apb_prdata in APB reset", 0, apb_prdata);
       end else begin
-        if (pclk_edges_since_apb_release <= 2)
+        if (pclk_edges_since_apb_release <= 3)
           check_value($sformatf("apb_pready at pclk edge %0d after presetn release", pclk_edges_since_apb_release), 0, apb_pready);
         if (apb_pslverr && !apb_pready)
           report_error("apb_pslverr", "only with apb_pready", "without apb_pready");
@@ -371,7 +371,7 @@
       report_error("latency", "at least one output pixel", "none");
     else
       $display("FIGURE latency_cycles %0d", max_latency);
-    $display("run %s: %0d output pixels checked, %0d errors", test_name, matched_outputs, error_count);
+    $display("run %s: %0d output pixels checked, %0d errors, %0d clk cycles", test_name, matched_outputs, error_count, clk_cycle);
     if (error_count == 0)
       $display("BENCH PASS");
     else

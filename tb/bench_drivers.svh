@@ -409,7 +409,7 @@
       return 0;
     if (column == 511)
       return random_range(1, 24);
-    if ((column + line) % 4 == 0)
+    if (column < 8 || column > 503 || (column + line) % 4 == 0)
       return random_range(1, 3);
     if (random_range(0, 199) == 0)
       return random_range(12, 40);
@@ -496,6 +496,17 @@
   task automatic bist_write(int select, int address, logic [31:0] data);
     bist_we = 1'b1;
     bist_re = 1'b0;
+    bist_sel = 4'(select);
+    bist_addr = 9'(address);
+    bist_wdata = data;
+    clk_step();
+    bist_idle_inputs();
+  endtask
+
+  // With both strobes high the access is a write and nothing is read back
+  task automatic bist_write_and_read(int select, int address, logic [31:0] data);
+    bist_we = 1'b1;
+    bist_re = 1'b1;
     bist_sel = 4'(select);
     bist_addr = 9'(address);
     bist_wdata = data;

@@ -339,6 +339,20 @@
     end
     apb_read_check(EDGE, 32'h0000_1E87);
 
+    // Transfers started in each cycle after the release
+    for (int offset = 0; offset < 6; offset++) begin
+      presetn = 1'b0;
+      pclk_steps(5);
+      presetn = 1'b1;
+      pclk_steps(offset);
+      if (offset % 2 == 0) begin
+        apb_read_check(PARAMS, 32'(expected_grad_planes));
+      end else begin
+        apb_write(THIN, 32'(offset * 17), 1'b0);
+        apb_read_check(THIN, 32'(offset * 17));
+      end
+    end
+
     small_strip_check("small");
   endtask
 
@@ -478,7 +492,10 @@
         // Walking zeros, each read right after its write
         for (int select = 0; select < 16; select++)
           for (int index = 0; index < 32; index += 3) begin
-            bist_write(select, walk_address(index), ~walk_data(select, index));
+            if (index % 2 == 0)
+              bist_write(select, walk_address(index), ~walk_data(select, index));
+            else
+              bist_write_and_read(select, walk_address(index), ~walk_data(select, index));
             bist_read(select, walk_address(index), ~walk_data(select, index) & macro_mask(select));
           end
         wait (apb_done);
