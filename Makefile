@@ -69,8 +69,21 @@ $(FLOW_OUT)/4_place.odb: $(call stamp,$(FLOW_OUT)/3_pdn.odb flow/place.tcl) $(FL
 # Clock tree, after the placement gate
 cts: $(FLOW_OUT)/5_cts.odb
 
-$(FLOW_OUT)/5_cts.odb: $(call stamp,$(FLOW_OUT)/4_place.odb flow/cts.tcl) $(FLOW_COMMON)
-	$(OPENROAD) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 || (tail -20 $(LOGS)/5_cts.log; exit 1)
+$(FLOW_OUT)/5_1_cts_registers.odb: $(call stamp,$(FLOW_OUT)/4_place.odb flow/cts.tcl) $(FLOW_COMMON)
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/5_1_cts.log 2>&1 || (tail -20 $(LOGS)/5_1_cts.log; exit 1)
+
+$(FLOW_OUT)/5_cts.odb: $(call stamp,$(FLOW_OUT)/5_1_cts_registers.odb flow/cts_sram.tcl) $(FLOW_COMMON)
+	$(OPENROAD) flow/cts_sram.tcl > $(LOGS)/5_2_cts.log 2>&1 || (tail -20 $(LOGS)/5_2_cts.log; exit 1)
+
+# Clock arrivals at every corner: register spread, SRAM branch, port registers within 300 ps of the mean
+CLOCK_STAGE ?= 6_final
+
+clock-report: $(FLOW_OUT)/$(CLOCK_STAGE).odb
+	@for corner in slow typ fast; do \
+	    CORNERS=$$corner REPORT_STAGE=$(CLOCK_STAGE) $(OPENROAD) flow/clock_report.tcl > $(LOGS)/$(CLOCK_STAGE)_clocks_$$corner.log 2>&1 || \
+	        { tail -20 $(LOGS)/$(CLOCK_STAGE)_clocks_$$corner.log; exit 1; }; \
+	    cat $(FLOW_OUT)/reports/$(CLOCK_STAGE)_clocks_$$corner.txt; \
+	done
 
 # Timing at the slow corner, at the base period and at the ECO period
 REPORT_STAGE ?= 4_place

@@ -1,4 +1,4 @@
-# Clock trees for clk and pclk, then setup and hold repair with propagated clocks
+# Clock trees of clk and pclk to the registers and clock gates, SRAM clock pins held apart
 source $::env(FLOW_DIR)/setup.tcl
 read_db $out/4_place.odb
 read_sdc $::env(SDC_FUNC)
@@ -7,24 +7,45 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
-# Leaves of at most eight sinks, because the Liberty fanout limit of 8 binds clock nets too
+# SRAM clock pins off the tree. The builder would put them on one macro tree with the clock
+# gates, clustered across the whole die, and balance them with the registers instead of early.
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach name {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend sram_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+if {[llength $sram_pins] != 28} {
+    error "expected 28 SRAM clock pins, found [llength $sram_pins]"
+}
+
+# Leaves of at most eight sinks, because the Liberty fanout limit of 8 binds clock nets too.
+# Each gated net gets its own tree, and the builder pads the ungated registers' tree with delay
+# buffers to match the gates' insertion delay.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100
-repair_clock_nets
-detailed_placement
 
-# Port budgets now count from the registers' mean arrival
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-estimate_parasitics -placement
-
-repair_timing -setup -setup_margin 0.05 -max_passes 10
-repair_timing -hold -hold_margin 0.03
-detailed_placement
-check_placement
+# SRAM branch root beside the clk pin, fed from the port net ahead of the register tree
+set sram_net [odb::dbNet_create $block sram_clk]
+$sram_net setSigType CLOCK
+foreach iterm $sram_pins {
+    $iterm connect $sram_net
+}
+set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] sram_clock_root]
+$sram_root setLocation [$clock_pin xMin] [expr {[$clock_pin yMax] + [ord::microns_to_dbu 20]}]
+$sram_root setPlacementStatus PLACED
+[$sram_root findITerm A] connect [[$block findBTerm clk] getNet]
+[$sram_root findITerm X] connect $sram_net
 global_connect
 
-report_clock_skew -setup -corner slow
-report_clock_latency -clocks clk
-write_db $out/5_cts.odb
+write_db $out/5_1_cts_registers.odb

@@ -12,11 +12,18 @@ foreach macro $macros {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 
-# Slow corner for setup, fast corner for hold
-define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach macro $macros {
-    read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+# Slow corner for setup, fast corner for hold. A report may load one corner alone, since
+# with several corners in one session the clock latencies of a pin mix them.
+set corners {slow fast}
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+}
+set cell_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set macro_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_views $corner].lib
+    foreach macro $macros {
+        read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_[dict get $macro_views $corner].lib
+    }
 }
