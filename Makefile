@@ -118,6 +118,7 @@ ci-flow: place flow-checks check-floorplan early report
 
 # Reference model, its cases and the testbench
 include tb/bench.mk
+include scripts/checks.mk
 
 SIGNOFF_THREADS ?= 4
 
