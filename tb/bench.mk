@@ -30,7 +30,7 @@ bench-build: $(BENCH_BINARY)
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) $(wildcard tb/*.svh) design.json
 	mkdir -p $(BENCH_OUT)
 	verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps \
-	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL --x-assign unique --x-initial unique \
 	  --top-module $(BENCH_TOP) -Itb --Mdir $(BENCH_OUT)/obj \
 	  $(BENCH_KIT) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_OUT)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_OUT)/build.log; exit 1)

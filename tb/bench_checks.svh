@@ -2,7 +2,9 @@
 
   localparam int LATENCY = 10;
   localparam int LATENCY_LIMIT = 12;
-  localparam int LATE_GIVE_UP = 16;
+
+  // A late pixel is still matched, so that the latency figure shows how late it was
+  localparam int LATE_GIVE_UP = LATENCY_LIMIT + 4;
   localparam int PRINTED_ERRORS = 40;
 
   localparam int STRIPS = 0;

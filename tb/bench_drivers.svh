@@ -52,8 +52,8 @@
 
   // Start of run
   task automatic initialize_bench();
-    rst_n = 1'b0;
-    presetn = 1'b0;
+    rst_n = 1'b1;
+    presetn = 1'b1;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -119,6 +119,9 @@
 
   // Resets
   task automatic power_on_reset();
+    #(DRIVE_DELAY);
+    rst_n = 1'b0;
+    presetn = 1'b0;
     repeat (3) @(posedge clk);
     core_checks_armed = 1'b1;
     repeat (3) @(posedge pclk);

@@ -364,13 +364,13 @@
     bit completed;
     bit write;
     bit expect_error;
-    bit resets_done;
+    bit resets_started;
     int cut;
 
     pclk_step();
     prepare_case(main_case("workload"), 1'b1);
     cut = random_range(200, 4000);
-    resets_done = 1'b0;
+    resets_started = 1'b0;
 
     fork
       begin
@@ -378,7 +378,7 @@
         play_input(1, last_entry_of_lines(STRIP_LINES), 1);
       end
       begin
-        while (!resets_done) begin
+        while (!resets_started) begin
           case (random_range(0, 5))
             0: begin address = STATUS; write = 1'b0; expect_error = 1'b0; end
             1: begin address = counter_address(random_range(0, 3)); write = 1'b0; expect_error = 1'b0; end
@@ -388,7 +388,7 @@
             default: begin address = PARAMS; write = 1'b0; expect_error = 1'b0; end
           endcase
           apb_transfer(write, address, random_word(), data, error, completed);
-          if (!resets_done && rst_n && presetn && completed && error != expect_error)
+          if (!resets_started && completed && error != expect_error)
             report_error($sformatf("apb_pslverr of 0x%04h while enabled", address), $sformatf("%0d", expect_error), $sformatf("%0d", error));
           if (!completed)
             pclk_step();
@@ -398,13 +398,13 @@
         clk_steps(cut);
         avoid_clock_edges();
         play_abort = 1'b1;
+        resets_started = 1'b1;
         rst_n = 1'b0;
         presetn = 1'b0;
         #(MIN_RESET_NS);
         presetn = 1'b1;
         clk_step();
         rst_n = 1'b1;
-        resets_done = 1'b1;
       end
     join
 
