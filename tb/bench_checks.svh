@@ -72,6 +72,7 @@
   longint idle_from_cycle = -1;
   bit optional_cut = 1'b0;
   bit tables_loaded = 1'b0;
+  logic [31:0] register_shadow [8];
 
   function automatic void count_event(int counter, bit unsure);
     counter_high[counter]++;
@@ -123,6 +124,8 @@
       tracked_enable = ENABLE_OFF;
       stream_running = 1'b0;
       tables_loaded = 1'b0;
+      for (int i = 0; i < 8; i++)
+        register_shadow[i] = '0;
       clear_tracked_counters();
       return;
     end

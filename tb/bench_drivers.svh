@@ -235,6 +235,8 @@
     end
     if (error != expect_error)
       report_error($sformatf("apb_pslverr on write 0x%04h", address), $sformatf("%0d", expect_error), $sformatf("%0d", error));
+    if (!error && register_mask(address) != 0)
+      register_shadow[address[4:2]] = data & register_mask(address);
     if (control && !error) begin
       tracked_enable = data[0] ? ENABLE_ON : ENABLE_OFF;
       if (!data[0])
@@ -407,9 +409,13 @@
     return input_count;
   endfunction
 
+  // Gap modes: 0 none, 1 random with a gap after every column position, 2 one pixel every
+  // eight cycles in the first two lines, so that some valid bit is always set
   function automatic int gap_after(int column, int line, int gap_mode);
     if (gap_mode == 0)
       return 0;
+    if (gap_mode == 2)
+      return line <= 2 ? 7 : 0;
     if (column == 511)
       return random_range(1, 24);
     if (column < 8 || column > 503 || (column + line) % 4 == 0)

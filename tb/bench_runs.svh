@@ -448,25 +448,33 @@
     load_case(main_case("workload"));
     check_status(32'h0, 32'hF);
 
-    // Table write racing the rise of bist_en
-    race_word = 32'h0000_6D2B;
-    apb_write(table_address(2, 77), race_word, 1'b0);
-    fork
-      apb_transfer(1'b1, table_address(2, 77), 32'h0000_92D4, data, error, completed);
-      begin
-        clk_step();
-        clk_steps(random_range(0, 12));
-        bist_enter();
-      end
-    join
-    if (!completed)
-      report_error("table write racing bist_en", "completed", "abandoned");
-    if (completed && !error)
-      race_word = 32'h0000_92D4;
-    $display("table write racing the rise of bist_en: %s", outcome(completed, error));
+    // Table write racing the rise of bist_en, at every clk offset across the transfer
+    for (int offset = 0; offset < 28; offset += 2) begin
+      race_word = 32'h0000_6D2B ^ 32'(offset);
+      apb_write(table_address(2, 60 + offset), race_word, 1'b0);
+      fork
+        apb_transfer(1'b1, table_address(2, 60 + offset), ~race_word & 32'h0000_FFFF, data, error, completed);
+        begin
+          clk_step();
+          clk_steps(offset);
+          bist_enter();
+        end
+      join
+      if (!completed)
+        report_error("table write racing bist_en", "completed", "abandoned");
+      if (completed && !error)
+        race_word = ~race_word & 32'h0000_FFFF;
+      $display("table write %0d clk cycles before the rise of bist_en: %s", offset, outcome(completed, error));
+      clk_step();
+      clk_steps(12);
+      bist_read(7, 60 + offset, race_word);
+      clk_steps(4);
+      bist_exit();
+      clk_steps(12);
+      pclk_step();
+    end
     clk_step();
-    clk_steps(12);
-    bist_read(7, 77, race_word);
+    bist_enter();
 
     // APB while BIST is active
     apb_done = 1'b0;
@@ -624,25 +632,59 @@
     check_counters("after a clear");
 
     // A strip, STATUS while running and after
+    // The first two lines come one pixel every eight cycles, so busy must read 1 throughout.
     prepare_case(main_case("workload"), 1'b1);
     stream_done = 1'b0;
     fork
       begin
         clk_step();
-        play_input(1, last_entry_of_lines(SMALL_LINES), 0);
+        play_input(1, last_entry_of_lines(SMALL_LINES), 2);
         check_play_done(1'b0);
         stream_done = 1'b1;
       end
       begin
-        wait_for_position(1, 1, 0);
+        wait_for_position(1, 0, 8);
         pclk_step();
-        check_status(32'h7, 32'hF);
+        for (int i = 0; i < 16; i++)
+          check_status(32'h7, 32'hF);
         wait (stream_done);
         pclk_step();
         check_status(32'h3, 32'hF);
       end
     join
     check_counters("after the strip");
+
+    // Distinct counter values: a strip start in mid-line, a strip start without a line
+    // start, pixels dropped while waiting, and a new strip
+    clk_step();
+    for (int i = 0; i < 17; i++) begin
+      sr_valid = 1'b1;
+      sr_data = {4'(random_word()), random_word()};
+      sr_sol = i == 0 || i == 4 || i == 16;
+      sr_sos = i == 4 || i == 5 || i == 16;
+      clk_step();
+    end
+    drive_pixel_idle();
+    wait_outputs_done();
+    pclk_step();
+    check_counters("after malformed pixels");
+
+    // Every word of the register page
+    for (int word = 0; word < 64; word++) begin
+      case (word)
+        0, 1, 2, 3, 4, 5:
+          apb_read_check(14'(word * 4), register_shadow[word]);
+        8:
+          check_status(32'h3, 32'hF);
+        9, 10, 11, 12:
+          apb_read_check(14'(word * 4), counter_low[word - 9] & counter_width_mask(word - 9));
+        13:
+          apb_read_check(PARAMS, 32'(expected_grad_planes));
+        default:
+          apb_read(14'(word * 4), data, 1'b1);
+      endcase
+    end
+
     for (int i = 0; i < 4; i++)
       apb_write(counter_address(i), 0, 1'b1);
     set_enable(1'b0);
