@@ -4,9 +4,9 @@ Own sign-off checks: first runs and forced failures
 The project's own checks cover what ``signoff`` does not: a scan shift through every
 chain, a four-state simulation after reset, the clock arrival of the port registers
 and the SRAM clock pins at each corner, and the TopMetal2 spacing of wide lines. They
-run from ``scripts/checks.mk`` (``make own-checks``). The routed database and its GDS
-did not exist yet, so every figure below comes from the placed database, the clock
-tree database and the synthesized netlist of the same build.
+run from ``scripts/checks.mk`` (``make own-checks``, 13 s with ``-j4``). They were
+written on the placed and clock-tree databases, then run on the first routed database and
+its GDS as soon as the flow wrote them.
 
 Icarus and the kit's cell models
 --------------------------------
@@ -28,8 +28,8 @@ chains then passed on the same netlist. The RTL compiles with
 ``-gsupported-assertions``, which keeps Icarus away from the SRAM wrappers' concurrent
 assertions. None of this touches the repository's RTL or the kit.
 
-Results
--------
+Results on the routed database
+------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -38,24 +38,23 @@ Results
      - input
      - result
    * - scan shift
-     - placed netlist, clock-tree netlist
-     - pass, nine chains (397, 398, 397, 398, 397, 399, 398, 398 on ``clk``, 78 on
-       ``pclk``), 3,260 scan flops, each walking one out after exactly its chain's length
-       in 561 shifts of its own clock, with the other clock stopped
+     - final netlist (written from ``6_final.odb``), placed netlist
+     - pass on both, nine chains (397, 398, 397, 398, 397, 399, 398, 398 on ``clk``, 78
+       on ``pclk``), 3,260 scan flops, each walking one out after exactly its chain's
+       length in 561 shifts of its own clock, with the other clock stopped
    * - four-state
-     - RTL, synthesized netlist, placed and clock-tree netlists
-     - pass, 309 samples with every output known, six APB reads (PARAMS reads 4, the
-       unmapped address ends with ``apb_pslverr``). Before reset 45 of 77 output bits
-       of the synthesized netlist were unknown.
+     - RTL, synthesized netlist, final netlist
+     - pass on all three, 309 samples with every output known, six APB reads (PARAMS
+       reads 4, the unmapped address ends with ``apb_pslverr``). Before reset 45 of 77
+       output bits of the final netlist were unknown.
    * - port skew
-     - clock-tree database, placement parasitics
-     - pass at all three corners, 267 port registers, see below
+     - ``6_final.odb`` with the flow's ``6_final.spef``
+     - pass at all three corners, 267 port registers
    * - TopMetal2
-     - no GDS yet
-     - fails as it must, ``FAIL missing GDS build/flow/6_final.gds``
+     - ``6_final.gds``
+     - pass, 0 TopMetal2 shapes (5,653 TopMetal1 shapes)
 
-Clock arrivals on the clock-tree database of 06:12, nominal delays without the OCV
-derates (ns):
+Clock arrivals, nominal delays without the OCV derates (ns):
 
 .. list-table::
    :header-rows: 1
@@ -66,24 +65,33 @@ derates (ns):
      - SRAM pins mean, against the ``clk`` mean
      - largest port-register offset
    * - slow
-     - 1.852 / 2.127 / 2.319
-     - 0.821
-     - +0.029
-     - -0.262 (``u_strip_input.strip_event``)
+     - 1.554 / 1.803 / 1.971
+     - 0.807
+     - -0.658
+     - -0.244
    * - typical
-     - 1.240 / 1.450 / 1.592
-     - 0.530
-     - +0.012
-     - -0.196
+     - 1.015 / 1.180 / 1.286
+     - 0.521
+     - -0.425
+     - -0.160
    * - fast
-     - 0.909 / 1.065 / 1.182
-     - 0.362
-     - +0.016
-     - -0.142
+     - 0.723 / 0.827 / 0.900
+     - 0.357
+     - -0.285
+     - -0.100
 
-The SRAM clock pins arrive with the registers, not about 0.5 ns ahead of them as the
-clock plan wants. That tree is not the planned one and is not frozen, and the script
-only reports this figure.
+The largest offset is always ``u_strip_input.strip_event``, the register that
+``sr_valid``, ``sr_sol`` and ``sr_sos`` reach, and it arrives early. The 28 SRAM
+clock pins are ahead of the register mean at every corner, by 0.66 ns at the slow
+corner against the plan's 0.5 ns. The script reports this and does not judge it.
+
+With ``SPEF`` left empty, the script extracted the routed database itself with the
+flow's rules and gave the same slow-corner figures to the picosecond. The extraction
+uses one set of rules at every corner.
+
+On an earlier clock-tree database (stock tree, placement parasitics) the same
+check passed with a largest offset of -0.262 ns, and the SRAM pins came 0.029 ns after
+the register mean.
 
 Each check seen to fail
 -----------------------
@@ -144,6 +152,7 @@ line fails too.
 Not run
 -------
 
-Every check on the routed database, its netlist and its GDS, which did not exist yet.
-The parasitic extraction path of ``port_skew.tcl`` (used when the routed database comes
-without a SPEF) has not run. The port-skew figures rest on placement parasitics.
+The checks ran on the flow's files as they stood after the first route, not from a
+clean rebuild. The four-state simulation holds both resets together; each reset alone is left
+to the testbench. Port skew is measured in functional mode only, since the test modes
+use the same tree.
