@@ -146,13 +146,13 @@ The first version passed the 3 um pair, because KLayout's shielding counted the 
 part's own outline as a shield. The check now measures without shielding.
 
 A missing database, GDS, chain report, layer name or design file fails with a
-``FAIL missing`` line, and a compile error, a crash, a time-out or a missing summary
-line fails too.
+``FAIL`` line that names it, and so does a compile error, a crash, a time-out, an
+unparsed chain report line or a missing summary line.
 
 Not run
 -------
 
 The checks ran on the flow's files as they stood after the first route, not from a
-clean rebuild. The four-state simulation holds both resets together; each reset alone is left
-to the testbench. Port skew is measured in functional mode only, since the test modes
+clean rebuild. The four-state simulation holds both resets together, and each reset
+alone is left to the testbench. Port skew is measured in functional mode only, since the test modes
 use the same tree.
