@@ -22,7 +22,7 @@ def parse_arguments():
     return parser.parse_args()
 
 
-def chain_lengths(path):
+def read_chains(path):
     if not path.is_file():
         fail(f"missing chain report {path}")
     chains = {}
@@ -42,7 +42,7 @@ def main():
     out = Path(arguments.out)
     if not netlist.is_file():
         fail(f"missing netlist {netlist}")
-    chains = chain_lengths(Path(arguments.chains))
+    chains = read_chains(Path(arguments.chains))
     lengths = [length for clock, length in chains]
 
     # Every scan flop of the netlist on some chain
