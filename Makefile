@@ -36,7 +36,7 @@ $(STAMPS)/settings.sha: FORCE
 	@echo "$(GRAD_PLANES) $(CLK_PERIOD) $(CORE_UTILIZATION) $(PLACE_DENSITY) $(RTL_FILES)" | cmp -s - $@ || \
 	    echo "$(GRAD_PLANES) $(CLK_PERIOD) $(CORE_UTILIZATION) $(PLACE_DENSITY) $(RTL_FILES)" > $@
 
-.PHONY: model-test test signoff-function FORCE synth floorplan pdn place cts report flow-checks early check-floorplan ci-flow ci clean-flow
+.PHONY: model-test test signoff-function FORCE synth floorplan pdn place cts clock-report global-route route final gds signoff report flow-checks early check-floorplan ci-flow ci clean-flow
 
 # Synthesis
 synth: $(FLOW_OUT)/synth.v
@@ -84,6 +84,27 @@ clock-report: $(FLOW_OUT)/$(CLOCK_STAGE).odb
 	        { tail -20 $(LOGS)/$(CLOCK_STAGE)_clocks_$$corner.log; exit 1; }; \
 	    cat $(FLOW_OUT)/reports/$(CLOCK_STAGE)_clocks_$$corner.txt; \
 	done
+
+# Global route with repair and antenna diodes, fill and detailed route, final database, GDS
+global-route: $(FLOW_OUT)/5_3_global_route.odb
+route: $(FLOW_OUT)/5_4_route.odb
+final: $(FLOW_OUT)/6_final.odb
+gds: $(FLOW_OUT)/6_final.gds
+
+$(FLOW_OUT)/5_3_global_route.odb: $(call stamp,$(FLOW_OUT)/5_cts.odb flow/global_route.tcl) $(FLOW_COMMON)
+	$(OPENROAD) flow/global_route.tcl > $(LOGS)/5_3_global_route.log 2>&1 || (tail -20 $(LOGS)/5_3_global_route.log; exit 1)
+	@grep -A9 "GRT-0096" $(LOGS)/5_3_global_route.log | tail -8
+
+$(FLOW_OUT)/5_4_route.odb: $(call stamp,$(FLOW_OUT)/5_3_global_route.odb flow/route.tcl) $(FLOW_COMMON)
+	$(OPENROAD) flow/route.tcl > $(LOGS)/5_4_route.log 2>&1 || (tail -20 $(LOGS)/5_4_route.log; exit 1)
+	@tail -1 $(LOGS)/5_4_route.log
+
+$(FLOW_OUT)/6_final.odb: $(call stamp,$(FLOW_OUT)/5_4_route.odb flow/final.tcl) $(FLOW_COMMON)
+	$(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
+
+$(FLOW_OUT)/6_final.gds: $(call stamp,$(FLOW_OUT)/6_final.odb flow/gds.py)
+	klayout -b -r flow/gds.py -rd def_file=$(FLOW_OUT)/6_final.def -rd gds_file=$@ > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+	@tail -1 $(LOGS)/6_gds.log
 
 # Timing at the slow corner, at the base period and at the ECO period
 REPORT_STAGE ?= 4_place
@@ -135,5 +156,15 @@ signoff-function:
 
 ci: model-test signoff-function ci-flow
 
+# Sign-off from a clean build: the flow to GDS, the sign-off command, then the project's own checks
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) gds clock-report
+	status=0; \
+	signoff run signoff/edge_smoother.toml -j $(FLOW_THREADS) --out build/signoff-full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
 clean-flow:
-	rm -rf $(FLOW_OUT)/stamps $(FLOW_OUT)/*.odb $(FLOW_OUT)/synth*
+	rm -rf $(FLOW_OUT)/stamps $(FLOW_OUT)/*.odb $(FLOW_OUT)/synth* $(FLOW_OUT)/*.guide \
+	    $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.sdc $(FLOW_OUT)/6_final.spef $(FLOW_OUT)/6_final.gds

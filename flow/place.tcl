@@ -20,10 +20,17 @@ foreach port {scan_mode scan_en} {
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $port] -buffer_name ${port}_input_buffer
 }
 
+# One tie cell for each tied pin, placed next to it
+repair_tie_fanout sg13g2_tiehi/L_HI -max_fanout 1
+repair_tie_fanout sg13g2_tielo/L_LO -max_fanout 1
+
 estimate_parasitics -placement
 
-# Slew, capacitance and fanout, then setup
+# Slew, capacitance and fanout, then setup. repair_design leaves a net under case analysis
+# alone, so the case on scan_en is lifted while its tree to every scan flop is built.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -max_passes 10

@@ -11,14 +11,23 @@ if {$stage ne "4_place"} {
     set ::clock_tree_built 1
 }
 
+# Extracted parasitics once the design is routed
+set routed [file exists $out/$stage.spef]
+if {$routed} {
+    read_spef $out/$stage.spef
+}
+
 set summary [open $reports/${stage}_summary.txt w]
 foreach period [list $::env(CLK_PERIOD) $::env(ECO_PERIOD)] {
     set ::env(CLK_PERIOD) $period
     read_sdc $::env(SDC_FUNC)
-    estimate_parasitics -placement
+    if {!$routed} {
+        estimate_parasitics -placement
+    }
     set wns [sta::worst_slack_cmd max]
     set tns [sta::total_negative_slack_cmd max]
-    puts $summary [format "period %.3f ns: wns %.3f ns, tns %.3f ns" $period [expr {$wns * 1e9}] [expr {$tns * 1e9}]]
+    set hold [sta::worst_slack_cmd min]
+    puts $summary [format "period %.3f ns: wns %.3f ns, tns %.3f ns, hold %.3f ns" $period [expr {$wns * 1e9}] [expr {$tns * 1e9}] [expr {$hold * 1e9}]]
     report_checks -corner slow -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout capacitance slew} \
         -format full_clock_expanded > $reports/${stage}_worst_paths_${period}.txt
     foreach path [lrange [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack] 0 9] {

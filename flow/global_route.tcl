@@ -1,0 +1,45 @@
+# Global route on Metal2 to Metal5, repair with routed parasitics, antenna diodes
+source $::env(FLOW_DIR)/setup.tcl
+read_db $out/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+file mkdir $out/reports
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Metal2 carries most pin access, so it gives up the most capacity to keep detailed routing short
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/5_3_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair with the routed parasitics, then route again where cells changed
+# Margins on slew and capacitance, since extraction reads some SRAM inputs above their 0.6 ns limit
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -max_passes 10
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_3_congestion_incremental.rpt
+global_connect
+
+# Antenna diodes on the nets that break the ratio
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_antennas
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_guides $out/5_3_route.guide
+write_db $out/5_3_global_route.odb

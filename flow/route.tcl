@@ -1,0 +1,25 @@
+# Fill cells and detailed route
+source $::env(FLOW_DIR)/setup.tcl
+read_db $out/5_3_global_route.odb
+read_guides $out/5_3_route.guide
+file mkdir $out/reports
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Plain fill only. The kit's decap cells break M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+global_connect
+
+detailed_route -droute_end_iter 64 \
+    -output_drc $out/reports/5_4_route_drc.rpt -verbose 1
+
+write_db $out/5_4_route.odb
+
+set report [open $out/reports/5_4_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+puts "detailed route: $violations violations"
+if {$violations} {
+    exit 1
+}
