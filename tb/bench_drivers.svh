@@ -489,7 +489,7 @@
     bist_wdata = random_word();
   endtask
 
-  // Called at a clk drive point; the first access may follow at the returned drive point
+  // Called at a clk drive point. The first access may follow at the returned drive point.
   task automatic bist_enter();
     bist_idle_inputs();
     bist_en = 1'b1;

@@ -10,7 +10,7 @@
     return fallback;
   endfunction
 
-  task automatic check_reset_values(string where);
+  task automatic check_reset_values();
     apb_read_check(CTRL, 0);
     apb_read_check(CONFIG, 0);
     apb_read_check(EDGE, 0);
@@ -236,7 +236,6 @@
     logic [13:0] address;
     bit error;
     bit completed;
-    bit stream_done;
     int transfer_cycles;
     int offset;
 
@@ -245,13 +244,11 @@
     measure_transfer(transfer_cycles);
 
     // Pixel path keeps running through APB resets
-    stream_done = 1'b0;
     fork
       begin
         clk_step();
         play_input(1, last_entry_of_lines(STRIP_LINES), 0);
         check_play_done(1'b0);
-        stream_done = 1'b1;
       end
       begin
         wait_for_position(1, 1, 0);
@@ -409,7 +406,7 @@
     join
 
     wait_core_ready();
-    check_reset_values("after both resets");
+    check_reset_values();
     small_strip_check("small");
   endtask
 
@@ -448,8 +445,8 @@
     load_case(main_case("workload"));
     check_status(32'h0, 32'hF);
 
-    // Table write racing the rise of bist_en, at every clk offset across the transfer
-    for (int offset = 0; offset < 28; offset += 2) begin
+    // Table write racing the rise of bist_en, at each clk offset across the transfer
+    for (int offset = 0; offset < 28; offset++) begin
       race_word = 32'h0000_6D2B ^ 32'(offset);
       apb_write(table_address(2, 60 + offset), race_word, 1'b0);
       fork
@@ -557,7 +554,7 @@
     bit stream_done;
 
     pclk_step();
-    check_reset_values("after reset");
+    check_reset_values();
 
     // Read and write
     registers = '{CTRL, CONFIG, EDGE, TRAP, THIN, OVERRIDE};

@@ -86,8 +86,6 @@ module edge_smoother_tb;
   `include "bench_runs.svh"
 
   // Clocks
-  // Half periods are rounded to the picosecond so that edge times are exact multiples,
-  // which the reset and handshake timing below relies on.
   initial begin
     clk = 1'b0;
     wait (clocks_ready);
