@@ -73,7 +73,7 @@ foreach clock {clk pclk} {
             if {![string match *CLK [get_property $pin lib_pin_name]]} {
                 continue
             }
-            if {abs([get_property $pin arrival_max_rise]) > 1e6} {
+            if {"clk" ni [lmap found [get_property $pin clocks] {get_full_name $found}]} {
                 incr unclocked
                 continue
             }
@@ -83,12 +83,11 @@ foreach clock {clk pclk} {
             incr misses
             puts $report "  MISS $unclocked SRAM clock pins without a clock"
         }
-        if {![llength $sram_times]} {
-            set sram_times {0.0}
+        if {[llength $sram_times]} {
+            set sorted [lsort -real $sram_times]
+            puts $report [format "clk SRAM pins: %d, mean %.3f, min %.3f, max %.3f, ahead of the register mean by %.3f" \
+                [llength $sram_times] [mean $sram_times] [lindex $sorted 0] [lindex $sorted end] [expr {$average - [mean $sram_times]}]]
         }
-        set sorted [lsort -real $sram_times]
-        puts $report [format "clk SRAM pins: %d, mean %.3f, min %.3f, max %.3f, ahead of the register mean by %.3f" \
-            [llength $sram_times] [mean $sram_times] [lindex $sorted 0] [lindex $sorted end] [expr {$average - [mean $sram_times]}]]
     }
 
     # Port registers against the mean
