@@ -119,9 +119,15 @@
 
   // Resets
   task automatic power_on_reset();
+    // Both resets fall first with scan_mode high, where the reset ports reach the flops
+    // directly, so every asynchronous clear sees an edge from any start state. A reset
+    // synchronizer that starts low gives no edge and leaves gated banks at their start value.
+    scan_mode = 1'b1;
     #(DRIVE_DELAY);
     rst_n = 1'b0;
     presetn = 1'b0;
+    #(DRIVE_DELAY);
+    scan_mode = 1'b0;
     repeat (3) @(posedge clk);
     core_checks_armed = 1'b1;
     repeat (3) @(posedge pclk);
