@@ -308,6 +308,69 @@ def text_case():
     return case_config(), canvas.strip()
 
 
+def triangle(phase):
+    """Triangle wave from 0 to 255 and back, one period per 510 units of phase."""
+    folded = phase % 510
+    return round(folded if folded <= 255 else 510 - folded)
+
+
+def soft_edges_case():
+    canvas = Canvas(40)
+    random_source = random.Random(23)
+
+    # Ramps whose gradient lies near the 5x5 scale's vertical direction boundary, at 67.9
+    # degrees from the x axis, in all four quadrants and every colorant
+    boundary = math.degrees(math.atan2(32, 13))
+    offsets = [-3.0, -1.5, -0.75, -0.25, 0.0, 0.25, 0.75, 1.5]
+    for patch in range(32):
+        quadrant = patch // 8
+        angle = boundary + offsets[patch % 8]
+        angle = (angle, 180 - angle, 180 + angle, 360 - angle)[quadrant]
+        colorant = COLORANTS[(patch + quadrant) % 4]
+        slope = 14 + 3 * (patch % 5)
+        cosine = math.cos(math.radians(angle))
+        sine = math.sin(math.radians(angle))
+        left = 16 * patch
+        for y in range(22):
+            for x in range(left, left + 16):
+                noise = random_source.uniform(-1.5, 1.5)
+                level = triangle(slope * (x * cosine - y * sine) + noise + 37 * patch)
+                canvas.levels[y][x][colorant] = level
+
+    # Cones of every angle, two colorants at a time
+    for cone in range(8):
+        center_x = 32 + 64 * cone
+        center_y = 26.5 + (cone % 3)
+        first = COLORANTS[cone % 4]
+        second = COLORANTS[(cone + 1) % 4]
+        for y in range(22, 32):
+            for x in range(center_x - 32, center_x + 32):
+                radius = math.hypot(x + 0.5 - center_x, y - center_y)
+                canvas.levels[y][x][first] = triangle(22 * radius)
+                canvas.levels[y][x][second] = triangle(17 * radius + 128)
+
+    # Noisy joints between a magenta field and cyan or yellow fields, for soft traps
+    for y in range(32, 40):
+        for x in range(320):
+            band = (x // 3 + y) % 4
+            pixel = canvas.levels[y][x]
+            if band == 0:
+                pixel[:] = [random_source.randint(0, 39), 255, random_source.randint(0, 39), 0]
+            elif band == 1:
+                pixel[:] = [random_source.randint(150, 255), random_source.randint(0, 39), 0, 0]
+            elif band == 2:
+                pixel[:] = [random_source.randint(40, 255), random_source.randint(0, 255),
+                            random_source.randint(150, 255), 0]
+            else:
+                pixel[:] = [0, random_source.randint(150, 255), random_source.randint(0, 39),
+                            random_source.randint(0, 255)]
+
+    # Faint noise, with contrasts around the threshold
+    for y in range(32, 40):
+        for x in range(320, WIDTH):
+            canvas.levels[y][x] = [random_source.randint(0, 15) for _ in COLORANTS]
+    return case_config(edge_threshold=0, contrast_threshold=8), canvas.strip()
+
 def malformed_content(x, y, strip):
     levels = [0, 0, 0, 0]
     levels[strip % 4] = 220 if (x // 16 + y // 3) % 2 else 30
@@ -366,6 +429,7 @@ CASES = {
     "butt_joint": butt_joint_case,
     "flat_ramp": flat_ramp_case,
     "text": text_case,
+    "soft_edges": soft_edges_case,
     "malformed": malformed_case,
     "small": small_case,
 }

@@ -88,8 +88,8 @@
 
   // Feature cases back to back
   task automatic run_features();
-    string names [4];
-    names = '{"trap", "butt_joint", "flat_ramp", "text"};
+    string names [5];
+    names = '{"trap", "butt_joint", "flat_ramp", "text", "soft_edges"};
     pclk_step();
     foreach (names[i]) begin
       prepare_case(names[i], 1'b1);

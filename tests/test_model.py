@@ -98,6 +98,18 @@ def test_soft_ramp_selects_5x5():
     assert (ramp.scale, ramp.gx, ramp.strength, ramp.direction) == (5, 960, 30, EAST)
 
 
+def test_5x5_vertical_boundary():
+    # gx5 = 48 x 13 = 624 and gy5 = -48 x 32 = -1536, so 32 x 624 = 13 x 1536 is still north
+    on_boundary = run_engine(plane_of(lambda r, c: 128 + 13 * c - 32 * r))
+    assert (on_boundary.scale, on_boundary.gx, on_boundary.gy) == (5, 624, -1536)
+    assert on_boundary.direction == NORTH
+
+    # One more at column 2 adds 8 to gx5 and leaves the north sector
+    past_boundary = run_engine(plane_of(lambda r, c: 128 + 13 * c - 32 * r + (c == 2)))
+    assert (past_boundary.scale, past_boundary.gx) == (5, 632)
+    assert past_boundary.direction == NORTH_EAST
+
+
 def test_flat_window_gives_east_and_zero_strength():
     flat = run_engine(plane_of(lambda r, c: 77))
     assert (flat.scale, flat.strength, flat.direction) == (3, 0, EAST)
@@ -234,6 +246,15 @@ def test_only_the_lighter_colorant_spreads():
     result = pixel_output(lighter_beside, config())
     assert result.trapped == [False, True, False, False]
     assert result.levels[M] == 180
+
+
+def test_trap_level_is_the_largest_neighbor_level():
+    # C = 160 and 96 in one column: the level is 160, not a merge of their bits
+    column = {-1: levels(c=160), 0: levels(c=96), 1: levels(c=96)}
+    window = window_of(lambda r, c: (column[max(-1, min(1, r))] if c < 0 else levels(m=255), GRAPHICS))
+    result = pixel_output(window, config())
+    assert result.trapped == [True, False, False, False]
+    assert (result.classes[C], result.levels[C]) == (TRAP, 160)
 
 
 def test_trap_levels_use_the_registers():
@@ -419,6 +440,22 @@ def test_line_buffers_need_no_clearing(seed):
     direct = EdgeSmoother(config(), window=StripWindow()).run(pixels)
     assert len(direct) >= 4 * 508
     assert [o.word() for o in buffered] == [o.word() for o in direct]
+
+
+# Soft edges case
+
+def test_soft_edges_case_meets_the_5x5_vertical_boundary_from_both_sides():
+    case_config, pixels = make_cases.soft_edges_case()
+    near = {(colorant, side): 0 for colorant in (C, M, Y, K) for side in (False, True)}
+    for output in EdgeSmoother(case_config).run(pixels):
+        detail = output.detail
+        for colorant, engine in enumerate(detail.engines):
+            if engine.scale != 5 or detail.edge_classes[colorant] == FLAT or detail.trapped[colorant]:
+                continue
+            margin = 32 * abs(engine.gx) - 13 * abs(engine.gy)
+            if abs(margin) <= 64:
+                near[(colorant, margin > 0)] += 1
+    assert min(near.values()) >= 20
 
 
 # Committed cases
