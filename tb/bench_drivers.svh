@@ -416,12 +416,13 @@
   endfunction
 
   // Gap modes: 0 none, 1 random with a gap after every column position, 2 one pixel every
-  // eight cycles in the first two lines, so that some valid bit is always set
+  // eleven cycles in the first two lines, so that each pixel's v0 follows the last cycle of
+  // the previous pixel's v10 and exactly one valid bit is set in every cycle
   function automatic int gap_after(int column, int line, int gap_mode);
     if (gap_mode == 0)
       return 0;
     if (gap_mode == 2)
-      return line <= 2 ? 7 : 0;
+      return line <= 2 ? 10 : 0;
     if (column == 511)
       return random_range(1, 24);
     if (column < 8 || column > 503 || (column + line) % 4 == 0)

@@ -26,7 +26,7 @@
   task automatic check_status(logic [31:0] expected, logic [31:0] mask);
     logic [31:0] value;
     apb_read(STATUS, value, 1'b0);
-    if ((value & mask) != expected)
+    if ((value & mask) != expected || value[31:4] != 0)
       report_error("STATUS", $sformatf("0x%0h under mask 0x%0h", expected, mask), $sformatf("0x%0h", value));
   endtask
 
@@ -629,7 +629,8 @@
     check_counters("after a clear");
 
     // A strip, STATUS while running and after
-    // The first two lines come one pixel every eight cycles, so busy must read 1 throughout.
+    // The first two lines come one pixel every eleven cycles, so busy must read 1 throughout.
+    // Reads land at every phase of the pixel period, so busy needs each of v0 to v10.
     prepare_case(main_case("workload"), 1'b1);
     stream_done = 1'b0;
     fork
@@ -642,7 +643,7 @@
       begin
         wait_for_position(1, 0, 8);
         pclk_step();
-        for (int i = 0; i < 16; i++)
+        while (strip_line < 2)
           check_status(32'h7, 32'hF);
         wait (stream_done);
         pclk_step();
@@ -665,6 +666,21 @@
     wait_outputs_done();
     pclk_step();
     check_counters("after malformed pixels");
+
+    // Counts past 255: strip starts back to back, a strip start without a line start, pixels
+    // dropped while waiting, and one more strip start
+    clk_step();
+    for (int i = 0; i < 782; i++) begin
+      sr_valid = 1'b1;
+      sr_data = {4'(random_word()), random_word()};
+      sr_sol = i < 280 || i == 781;
+      sr_sos = i <= 280 || i == 781;
+      clk_step();
+    end
+    drive_pixel_idle();
+    wait_outputs_done();
+    pclk_step();
+    check_counters("after long counts");
 
     // Every word of the register page
     for (int word = 0; word < 64; word++) begin
