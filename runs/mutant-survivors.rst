@@ -209,8 +209,11 @@ while both are still low, before the first clock edge. With that, the registers,
 reset, APB reset, both-resets, BIST and features runs passed 30 seeds each, and all 12
 runs passed seeds 1 to 10.
 
-Not run
--------
+Coverage and what was not run
+-----------------------------
 
-Coverage and the netlist runs (gatesim) were not rerun with the new bench. The sensitivity
-figures above come from a model emulation of the listed bit faults, not from signoff.
+Coverage on the new bench (``signoff run ... --only lock,design,coverage``) passed with
+654 of 654 lines and 231 of 231 branches. The netlist runs (gatesim) were not rerun with
+the new power-on sequence, because the routed database was being rebuilt at the time. The
+sensitivity figures above come from a model emulation of the listed bit faults, not from
+signoff.
