@@ -418,6 +418,10 @@ BIST gives the tester direct access to the nine macros through their own BIST pi
    ``bist_rdata`` is 0.
 5. The last access must be sampled at least one edge before the edge that samples
    ``bist_en`` low. The macros leave BIST mode with the same guard cycles.
+6. Before setting ``enable`` again, software reads STATUS until bit 3 (``bist_active``) is
+   0. The guard cycles after the fall of ``bist_en`` also block functional writes, so a
+   strip started within them would lose the line-buffer write of its first pixel, which
+   output (2, 2) reads as context.
 
 .. list-table::
    :header-rows: 1
