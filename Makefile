@@ -36,7 +36,7 @@ $(STAMPS)/settings.sha: FORCE
 	@echo "$(GRAD_PLANES) $(CLK_PERIOD) $(CORE_UTILIZATION) $(PLACE_DENSITY) $(RTL_FILES)" | cmp -s - $@ || \
 	    echo "$(GRAD_PLANES) $(CLK_PERIOD) $(CORE_UTILIZATION) $(PLACE_DENSITY) $(RTL_FILES)" > $@
 
-.PHONY: model-test test signoff-function FORCE synth floorplan pdn place cts clock-report global-route route final gds signoff report flow-checks early check-floorplan ci-flow ci clean-flow
+.PHONY: model-test test signoff-function FORCE synth floorplan pdn place cts clock-report global-route route final gds image-final signoff report flow-checks early check-floorplan ci-flow ci clean-flow
 
 # Synthesis
 synth: $(FLOW_OUT)/synth.v
@@ -133,6 +133,10 @@ image: $(FLOW_OUT)/4_place.odb
 	echo "read_db $(FLOW_OUT)/4_place.odb; write_def $(FLOW_OUT)/4_place.def" > $(FLOW_OUT)/write_def.tcl
 	$(OPENROAD) $(FLOW_OUT)/write_def.tcl > $(LOGS)/4_def.log 2>&1
 	klayout -b -r scripts/layout_image.py -rd def_file=$(FLOW_OUT)/4_place.def -rd image=runs/layout_place.png -rd width=900
+
+# Routed layout picture
+image-final: $(FLOW_OUT)/6_final.odb
+	klayout -b -r scripts/layout_image.py -rd def_file=$(FLOW_OUT)/6_final.def -rd image=runs/layout_final.png -rd width=800
 
 # Continuous integration: the flow through global placement and its gates
 ci-flow: place flow-checks check-floorplan early report

@@ -23,17 +23,24 @@ report_worst_slack -min
 report_tns
 
 # Repair with the routed parasitics, then route again where cells changed
-# Margins on slew and capacitance, since extraction reads some SRAM inputs above their 0.6 ns limit
+# Nets are split every 300 um, because a longer run on one layer into a single flop input can break
+# the antenna ratio after detailed routing, where a diode beside the pin is joined only on a higher
+# layer. 200 um cost 0.6 ns on the sr_valid fan-out. Slew and capacitance get margins, since sign-off
+# reads the extraction with 12% more capacitance, the diodes add their own, and the SRAM inputs
+# allow only 0.6 ns of slew.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 300
 repair_timing -setup -setup_margin 0.05 -max_passes 10
-repair_timing -hold -hold_margin 0.03
+
+# The SRAM data inputs need about 1 ns of hold at the slow corner, and detailed routing moved
+# some of them by 60 ps, so hold is repaired with 0.1 ns to spare.
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/5_3_congestion_incremental.rpt
 global_connect
 
 # Antenna diodes on the nets that break the ratio
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_antennas
 global_connect
 
