@@ -128,3 +128,21 @@ Second review
      - medium
      - A rise of ``bist_en`` is held back while an accepted table access is in progress, and table accesses are refused while ``bist_en`` as last sampled, BIST mode or any guard cycle is set.
      - bench ``test=bist`` (table writes at several offsets around the rise of ``bist_en``, each either taking effect or ending with ``apb_pslverr``)
+
+Found in verification
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-20
+     - ``enable`` set at the edge that samples ``bist_en`` low, and a strip start at the next edge: the wrappers' guard cycles block the line-buffer write of pixel (0, 0), which output (2, 2) later reads. The interface's rule that ``bist_en`` changes only while disabled and idle allowed this timing.
+     - medium
+     - The interface specification requires software to read STATUS bit 3 as 0 before it sets ``enable`` after BIST. No RTL change.
+     - bench ``test=bist`` follows the rule; the probe that showed the blocked write is described in ``runs/mutant-survivors.rst``
