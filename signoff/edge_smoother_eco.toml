@@ -2,8 +2,10 @@
 include = "signoff/edge_smoother.limits.toml"
 design = "designs/edge_smoother_eco.json"
 
+# The ECO's start is the flow's base. A run on a held copy of the base names it by -D base=...
 [vars]
 round = "round1"
+base = "build/flow/6_final.odb"
 
 # The base's synthesized netlist stays the reference, because the RTL is frozen
 [files]
@@ -13,7 +15,7 @@ gds = "build/eco/$round.gds"
 
 # Against the routed base, only sizes, buffers, clones and like-pin swaps may differ
 [frozen]
-start = "build/flow/6_final.odb"
+start = "$base"
 keep = ["logic", "pins", "outline", "clock_tree"]
 
 # Modes, with the core clock at the ECO period
