@@ -4,3 +4,8 @@ floorplan-and-placement,68641a0,placement,0.208,0.000,,,,356599,"slow corner 8.6
 power-grid,68641a0,power grid,,,,,,,"TopMetal1 4 um at 75.6 um, Metal5 2 um at 20 um over SRAMs; estimated drop under 1%"
 check-floorplan-failures,68641a0,placement,,,,,,,"pulse-table channel 44.96 um caught and fixed; wrong utilization expectation fails as it should"
 first-clock-tree,ed727d3,clock tree,0.225,0.000,,,,415525,"stock tree: register arrivals spread 1.69 ns; -0.137 ns at 8.333 ns; 459 hold buffers; not the planned tree"
+clock-tree,d12dd8c,clock tree,0.529,0.000,,,,397367,"slow corner 8.695 ns, placement parasitics; 0.210 ns at 8.333 ns; registers spread 0.375 ns; SRAM pins 0.604 ns ahead of the mean; port registers within 0.225 ns; 295 hold buffers"
+first-route,4e878d3,sign-off,0.924,0.000,0.027,0,0,410720,"SIGNOFF FAIL: 16 antenna nets, slew 0.619 ns at a pulse-table A_DIN, 315.5 fF on line_data1[122], no runs/signoff.csv; drc, lvs, slack and clocks pass"
+route-400um,4e878d3,detailed route,,,,0,0,,"uncommitted variant, nets split at 400 um: one antenna miss left on pixel1[32] (Metal2 ratio 280.4) after three diode rounds"
+route-200um,4e878d3,final,0.29,0.000,-0.06,0,0,,"uncommitted variant, nets split at 200 um: antennas clean, sr_valid chain of 17 buffers, hold -0.06 ns at line-buffer B_DIN; nominal extraction"
+routed-signoff,e8d3b29,sign-off,0.636,0.000,0.047,0,0,435247,"SIGNOFF PASS; 300 um split, hold margin 0.1 ns; 0.310 ns at 8.333 ns (flow report); 32.5 mW; IR 0.72 mV; port skew 0.251 ns"

@@ -1,0 +1,18 @@
+name,figure,value
+edge_smoother,bench_latency_cycles,10
+edge_smoother,bench_pixel_rate_permille,992
+edge_smoother,bench_workload_end_ns,592151
+edge_smoother,bench_workload_start_ns,413874
+edge_smoother,cell_area_um2,435247
+edge_smoother,core_area_um2,2.2728e+06
+edge_smoother,die_area_um2,2.37095e+06
+edge_smoother,excepted_endpoints,432
+edge_smoother,exceptions,10
+edge_smoother,hold_slack_ns,0.046505
+edge_smoother,max_delays_ns,8
+edge_smoother,period_ns,8.695
+edge_smoother,power_mw,32.4712
+edge_smoother,setup_slack_ns,0.636119
+edge_smoother,synth_cells,16907
+edge_smoother,timed_endpoints,31775
+edge_smoother,wire_length_um,1.4232e+06
