@@ -166,7 +166,7 @@ signoff:
 	$(MAKE) gds clock-report
 	status=0; \
 	signoff run signoff/edge_smoother.toml -j $(FLOW_THREADS) --out build/signoff-full || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 clean-flow:
