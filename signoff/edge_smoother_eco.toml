@@ -18,6 +18,15 @@ gds = "build/eco/$round.gds"
 start = "$base"
 keep = ["logic", "pins", "outline", "clock_tree"]
 
+# Abstract and pin order for the chip top, the same for both revisions
+[[rebuilt]]
+committed = "views/edge_smoother.lef"
+built = "build/views/eco/edge_smoother.lef"
+
+[[rebuilt]]
+committed = "views/edge_smoother.pins"
+built = "build/views/eco/edge_smoother.pins"
+
 # Modes, with the core clock at the ECO period
 [[mode]]
 name = "func"

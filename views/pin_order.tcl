@@ -32,6 +32,7 @@ foreach term [$block getBTerms] {
 }
 
 set order [open $view/edge_smoother.pins w]
+puts $order "# Pin order of edge_smoother, written by views/pin_order.tcl"
 puts $order "# edge layer x_um y_um pin, west and east from south to north, south and north from west to east"
 foreach edge {west north east south} {
     foreach pin [lsort -index 1 -integer [lsearch -all -inline -index 0 $pins $edge]] {
