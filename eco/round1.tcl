@@ -30,14 +30,26 @@ foreach inst [$block getInsts] {
     dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# Setup, then hold, on placement estimates with a wider margin. The repair cannot mix them
-# with the extracted parasitics (EST-0104), and global-route estimates fail (RSZ-0074) because
-# routes restored from the base's guides miss pins. Buffer removal stays off, so that no base
-# cell is deleted.
+# Repair only what misses on the extracted parasitics. The estimates that the repair uses read
+# differently, so a base that already meets the period stays as routed.
+set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
+set hold_slack [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+puts [format "extracted at start: setup %.3f ns, hold %.3f ns" [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}]]
+
+# A full global route gives the repair complete routes for its estimates. Routes restored from
+# the guides of a detailed-routed database miss pins (RSZ-0074). Buffer removal stays off, so
+# that no base cell is deleted.
+if {$setup_slack < 0 || $hold_slack < 0} {
+    global_route -congestion_iterations 30 -allow_congestion
+    estimate_parasitics -global_routing
+}
 global_route -start_incremental
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -max_passes 10
-repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -max_passes 10
+}
+if {$hold_slack < 0} {
+    repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+}
 
 # Legalize the new and resized cells alone
 set touched {}
@@ -78,7 +90,7 @@ dict for {name net} $rerouted {
     }
 }
 puts "changed cells [llength $touched], nets to reroute [dict size $rerouted], old wires removed $wired"
-global_route -end_incremental -congestion_report_file $reports/${round}_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${round}_congestion.rpt
 detailed_route -output_drc $reports/${round}_route_drc.rpt -droute_end_iter 30 -verbose 1
 
 # Diodes where the wiring breaks the antenna ratio, each pass followed by a detailed route
