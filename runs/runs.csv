@@ -9,3 +9,4 @@ first-route,4e878d3,sign-off,0.924,0.000,0.027,0,0,410720,"SIGNOFF FAIL: 16 ante
 route-400um,4e878d3,detailed route,,,,0,0,,"uncommitted variant, nets split at 400 um: one antenna miss left on pixel1[32] (Metal2 ratio 280.4) after three diode rounds"
 route-200um,4e878d3,final,0.29,0.000,-0.06,0,0,,"uncommitted variant, nets split at 200 um: antennas clean, sr_valid chain of 17 buffers, hold -0.06 ns at line-buffer B_DIN; nominal extraction"
 routed-signoff,e8d3b29,sign-off,0.636,0.000,0.047,0,0,435247,"SIGNOFF PASS; 300 um split, hold margin 0.1 ns; 0.310 ns at 8.333 ns (flow report); 32.5 mW; IR 0.72 mV; port skew 0.251 ns"
+clean-rebuild-signoff,d99af0b,sign-off,0.636,0.000,0.047,0,0,435247,"SIGNOFF PASS from a clean clone (lock n/a there); synth, odb and def byte-identical to the working checkout; own checks pass; 34 min"
