@@ -144,6 +144,7 @@ ci-flow: place flow-checks check-floorplan early report
 # Reference model, its cases and the testbench
 include tb/bench.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 SIGNOFF_THREADS ?= 4
 
@@ -167,7 +168,15 @@ signoff:
 	status=0; \
 	signoff run signoff/edge_smoother.toml -j $(FLOW_THREADS) --out build/signoff-full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
+
+# Own checks on the last ECO round, with the base's scan chain report
+eco-own-checks:
+	$(MAKE) -k check-scan check-xprop check-port-skew check-tm2 \
+	    FLOW_OUT=$(ECO_OUT) CHECKS_OUT=build/checks-eco SCAN_CHAINS=$(FLOW_OUT)/reports/scan_chains.txt \
+	    SCAN_STAGES=$(ECO_LAST) XPROP_DESIGNS=$(ECO_LAST) SKEW_STAGE=$(ECO_LAST) TM2_GDS=$(ECO_OUT)/$(ECO_LAST).gds
 
 clean-flow:
 	rm -rf $(FLOW_OUT)/stamps $(FLOW_OUT)/*.odb $(FLOW_OUT)/synth* $(FLOW_OUT)/*.guide \

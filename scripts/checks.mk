@@ -11,6 +11,7 @@ XPROP_DESIGNS ?= rtl synth 6_final
 SKEW_STAGE    ?= 6_final
 SKEW_CORNERS  ?= slow typ fast
 TM2_GDS       ?= $(FLOW_OUT)/6_final.gds
+SCAN_CHAINS   ?= $(FLOW_OUT)/reports/scan_chains.txt
 
 # No check depends on a flow target, so that a check never starts the flow. Each reads the
 # flow's files as they stand and fails on a missing one.
@@ -32,7 +33,7 @@ check-scan: $(addprefix check-scan-,$(SCAN_STAGES))
 check-scan-%:
 	$(call write_netlist,$*,$(CHECKS_OUT)/scan_$*)
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(CHECKS_OUT)/scan_$*/netlist.v \
-	    --chains $(FLOW_OUT)/reports/scan_chains.txt --out $(CHECKS_OUT)/scan_$*
+	    --chains $(SCAN_CHAINS) --out $(CHECKS_OUT)/scan_$*
 
 # Outputs known after reset, on RTL, the synthesized netlist and the final netlist
 check-xprop: $(addprefix check-xprop-,$(XPROP_DESIGNS))
