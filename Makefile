@@ -140,6 +140,7 @@ image-final: $(FLOW_OUT)/6_final.odb
 
 # Continuous integration: the flow through global placement and its gates
 ci-flow: place flow-checks check-floorplan early report
+	$(MAKE) -k check-scan-4_place check-xprop-rtl check-xprop-synth
 
 # Reference model, its cases and the testbench
 include tb/bench.mk
