@@ -170,6 +170,7 @@ signoff:
 	signoff run signoff/edge_smoother.toml -j $(FLOW_THREADS) --out build/signoff-full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 

@@ -47,7 +47,7 @@ eco-design: designs/edge_smoother_eco.json
 designs/edge_smoother_eco.json: design.json eco/eco_design.py
 	$(PYTHON) eco/eco_design.py --period $(ECO_PERIOD) design.json $@
 
-eco-signoff: eco eco-design
+eco-signoff: eco eco-design views-eco
 	signoff run signoff/edge_smoother_eco.toml -j $(ECO_THREADS) --out build/signoff-eco
 
 # Hand-off views of a routed revision: SPEF per corner, a Liberty model per corner each in its
