@@ -11,3 +11,4 @@ route-200um,4e878d3,final,0.29,0.000,-0.06,0,0,,"uncommitted variant, nets split
 routed-signoff,e8d3b29,sign-off,0.636,0.000,0.047,0,0,435247,"SIGNOFF PASS; 300 um split, hold margin 0.1 ns; 0.310 ns at 8.333 ns (flow report); 32.5 mW; IR 0.72 mV; port skew 0.251 ns"
 clean-rebuild-signoff,d99af0b,sign-off,0.636,0.000,0.047,0,0,435247,"SIGNOFF PASS from a clean clone (lock n/a there); synth, odb and def byte-identical to the working checkout; own checks pass; 34 min"
 eco-round1,968213c,ECO round 1 (routed),0.273,0.000,0.046,,0,435250,"SIGNOFF PASS at 8.333 ns on the 08:18 base; no cell changed, 167 nets rerouted; first base (07:56) needed 4 resizes and 62 hold buffers"
+neighborhood-split,2ca2611,placement,0.918,0.000,,,,331115,"16328 logic cells; +0.556 ns at 8.333 ns; worst path pulse-table read to vm_data; E3 minimum and maximum no longer limit"

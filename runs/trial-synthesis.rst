@@ -73,3 +73,57 @@ stage removes before placement. No logic was added to approach the planned size.
 
 The counts follow the RTL of the commit in ``runs.csv`` and move as the RTL
 changes; ``build/flow/synth_units.txt`` has the table of the latest run.
+
+After the neighborhood split
+----------------------------
+
+Commit 2ca2611 moved the 3x3 minimum and maximum to one decision per entering column. The
+same ``make synth`` then counts 16,328 logic cells and 3,260 flops (``synth_units.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - instances
+     - logic cells
+   * - ``gradient_engine``
+     - 4
+     - 9,173
+   * - ``neighborhood``
+     - 1
+     - 2,597
+   * - ``edge_classifier``
+     - 1
+     - 930
+   * - ``apb_registers``
+     - 1
+     - 896
+   * - ``pulse_stage``
+     - 1
+     - 728
+   * - ``bist_mux``
+     - 1
+     - 535
+   * - ``trap_thin``
+     - 1
+     - 440
+   * - ``line_buffers``
+     - 1
+     - 315
+   * - ``window``
+     - 1
+     - 273
+   * - ``strip_input``
+     - 1
+     - 243
+   * - ``cdc_handshake``
+     - 1
+     - 176
+   * - ``reset_sync``, top
+     - 3
+     - 22
+
+At the floorplan this gives 331,115 um2 of cells with scan flops and a core of
+2132.16 x 1065.96 um at 53%. Placed at the slow corner with ideal clocks the worst slack is
++0.918 ns at 8.695 ns and +0.556 ns at 8.333 ns, on the pulse-table read into the output
+register; the line-buffer read has +0.692 ns at 8.333 ns.
