@@ -39,7 +39,7 @@ First review
      - Enable was an ordinary configuration bit, refused while enabled, so it could never be cleared. Exempting it alone lets a table write reach a table that the last pixel still reads.
      - high
      - Enable always writable. Every other configuration write and table access only while disabled, idle and out of BIST, otherwise ``apb_pslverr``.
-     - bench ``test=reconfig``
+     - bench ``test=reconfig`` (refused while enabled, no effect, accepted after disable). A write refused only because the path is still draining cannot be reached at the plan's clocks: the next request reaches the core after the pipeline is idle. ``test=registers`` reads STATUS busy under sparse input instead.
    * - DR-5
      - APB and core each kept a copy of the enable, which diverge after a reset of one side.
      - high
