@@ -12,3 +12,4 @@ routed-signoff,e8d3b29,sign-off,0.636,0.000,0.047,0,0,435247,"SIGNOFF PASS; 300 
 clean-rebuild-signoff,d99af0b,sign-off,0.636,0.000,0.047,0,0,435247,"SIGNOFF PASS from a clean clone (lock n/a there); synth, odb and def byte-identical to the working checkout; own checks pass; 34 min"
 eco-round1,968213c,ECO round 1 (routed),0.273,0.000,0.046,,0,435250,"SIGNOFF PASS at 8.333 ns on the 08:18 base; no cell changed, 167 nets rerouted; first base (07:56) needed 4 resizes and 62 hold buffers"
 neighborhood-split,2ca2611,placement,0.918,0.000,,,,331115,"16328 logic cells; +0.556 ns at 8.333 ns; worst path pulse-table read to vm_data; E3 minimum and maximum no longer limit"
+ci-fresh-clone,8f15327,placement,0.918,0.000,,,,331115,".ci/run in a fresh clone with empty HOME: exit 0 in 12 min; model 48 tests, signoff lock/design/bench/coverage/mutants pass, flow gates pass, early PARTIAL with lock/sdc/constrained/exceptions pass"
