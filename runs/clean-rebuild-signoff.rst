@@ -70,3 +70,42 @@ Not covered by this run: the 120 MHz ECO, which is rebuilt by its own targets.
 The IR figure is fed over all 28 TopMetal1 pin shapes of each supply, as the chip top joins
 them; the block's share of the drop limit is therefore small, and the top's own drop comes on
 top of it.
+
+Both revisions from a clean checkout
+------------------------------------
+
+``make signoff FLOW_THREADS=8 ECO_THREADS=4`` then ran in a second fresh clone, this time
+with the locked limits beside it, so ``lock`` was judged too. It started at commit 8f15327
+and was fast-forwarded to c3e2d83 during the base flow. That commit changed only the ECO
+targets (the ECO sign-off now builds the ECO views that its ``rebuilt`` check reads), so
+the base part is the same as at 8f15327. The whole target took 69 minutes.
+
+::
+
+    SIGNOFF PASS edge_smoother: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    round1 slow: setup wns 0.124 ns, tns 0.000 ns, hold wns 0.021 ns
+    PASS changed cells 0 = 0.00% of the base, limit 4.00%
+    SIGNOFF PASS edge_smoother_eco: 32 passed; not applicable: levels, faults
+
+The own checks passed on both databases (scan shift through all nine chains, four-state
+runs, port skew at three corners, TopMetal2). The ECO round's database is byte-identical to
+the one of the working checkout.
+
+.. list-table:: ECO revision at 8.333 ns
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, func, slow / typ / fast
+     - 0.273 / 1.876 / 2.808 ns
+   * - hold, worst
+     - 0.046 ns
+   * - cells resized, added, moved
+     - 0, 0, 0
+   * - nets rerouted
+     - 167
+   * - port skew, power, IR drop, DRC
+     - 0.252 ns, 33.2 mW, 0.06%, 0
+
+The top-level recipe of this run predates the line that builds the base revision's views,
+so ``make views-base`` was not part of it; ``make views`` builds them.

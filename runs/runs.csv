@@ -13,3 +13,4 @@ clean-rebuild-signoff,d99af0b,sign-off,0.636,0.000,0.047,0,0,435247,"SIGNOFF PAS
 eco-round1,968213c,ECO round 1 (routed),0.273,0.000,0.046,,0,435250,"SIGNOFF PASS at 8.333 ns on the 08:18 base; no cell changed, 167 nets rerouted; first base (07:56) needed 4 resizes and 62 hold buffers"
 neighborhood-split,2ca2611,placement,0.918,0.000,,,,331115,"16328 logic cells; +0.556 ns at 8.333 ns; worst path pulse-table read to vm_data; E3 minimum and maximum no longer limit"
 ci-fresh-clone,8f15327,placement,0.918,0.000,,,,331115,".ci/run in a fresh clone with empty HOME: exit 0 in 12 min; model 48 tests, signoff lock/design/bench/coverage/mutants pass, flow gates pass, early PARTIAL with lock/sdc/constrained/exceptions pass"
+clean-rebuild-both,c3e2d83,sign-off,0.273,0.000,0.046,0,0,435247,"make signoff from a clean clone with the locked limits: base SIGNOFF PASS (30), ECO SIGNOFF PASS (32) at 8.333 ns, 0 cells changed; own checks pass on both; 69 min"

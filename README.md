@@ -13,14 +13,14 @@ SRAM BIST.
 ![Routed layout](runs/layout_final.png)
 
 The base revision (115 MHz) and the 120 MHz ECO revision both give **SIGNOFF PASS**
-from the installed `signoff` command, the base from a clean checkout. The project's
-own checks pass on both. Figures below name the run record and commit they come from.
+from the installed `signoff` command, rebuilt by `make signoff` from a clean checkout.
+The project's own checks pass on both. Figures below name the run record and commit they come from.
 
 ## Targets and results
 
 | target | specification | base, 115 MHz | ECO, 120 MHz |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 31 checks |
+| sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks |
 | core clock period | 8.695 ns, 8.333 ns | 8.695 ns | 8.333 ns |
 | setup slack, func, slow / typ / fast | >= 0 | 0.636 / 2.239 / 3.171 ns | 0.273 / 1.876 / 2.808 ns |
 | hold slack, worst of func, shift, capture, slow / typ / fast | >= 0 | 0.068 / 0.066 / 0.047 ns | 0.068 / 0.066 / 0.046 ns |
@@ -39,8 +39,9 @@ own checks pass on both. Figures below name the run record and commit they come 
 | logic cells | about 31,000 (ceiling 62,000) | 16,328 at GRAD_PLANES = 4 | same netlist |
 | coverage, mutants | 90% lines and branches; mutant bars | 100% lines, 99.6% branches; 28/30 and 18/20 | same |
 
-Sources: base from `runs/clean-rebuild-signoff.rst` (commit d99af0b, `make signoff`
-in a fresh clone), ECO from `runs/eco-round1.rst` (commit c3ef3fe), mutants from
+Sources: `runs/clean-rebuild-signoff.rst`, where `make signoff` rebuilt both revisions
+in a fresh clone at commit c3e2d83 and gave SIGNOFF PASS for each (base 30 checks, ECO 32
+checks, lock included); the ECO round itself in `runs/eco-round1.rst`; mutants from
 `runs/mutant-survivors.rst`, own checks from `runs/own-checks.rst`. Both
 configurations' figures are recorded in `runs/signoff.csv`.
 
@@ -98,7 +99,7 @@ clone with an empty HOME (commit 8f15327, exit 0).
 sign-off, the own checks, the ECO round and its sign-off, the own checks on the ECO
 database, and the hand-off views of both revisions (`build/views/base`,
 `build/views/eco`: GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner,
-SDC, pin order). It takes about 80 minutes on 8 threads. Stage targets: `make
+SDC, pin order). It took 69 minutes on 8 threads, without the base views. Stage targets: `make
 synth`, `place`, `cts`, `route`, `final`, `gds`, `eco`, `views`.
 
 `build/` holds every result and is not committed.
