@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling on synthesized logic cells: twice the planned 31,000
-cells = 62000
+# Ceiling on synthesized logic cells: twice the 16,907 cells of trial synthesis at GRAD_PLANES = 4.
+# The requirements' 31,000 was an estimate before trial synthesis.
+cells = 34000
 
 [limits]
 ir_drop_pct = 3
@@ -99,3 +100,9 @@ min = 990
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: the 2:1 core at 53% starting utilization gives a die of
+# 2162.88 x 1096.20 um (2,370,949 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 2371000
