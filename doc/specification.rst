@@ -591,9 +591,15 @@ Floorplan
 
 The core is a 2:1 rectangle with the long side west to east, sized for 53% starting
 utilization. Utilization is standard-cell area (with scan flops, before the clock tree) plus
-macro area, over the core area. With the plan's estimate of 0.62 mm2 of cells the core is
-(0.62 + 0.872) / 0.53 = 2.82 mm2, about 2,375 x 1,188 um. The final figure follows the trial
-synthesis and is recorded in the run records.
+macro area, over the core area. Trial synthesis at ``GRAD_PLANES`` = 4 gave 0.331 mm2 of
+standard cells with scan flops, and the nine macros take 0.872 mm2, so the core is
+(0.331 + 0.872) / 0.53 = 2.270 mm2. A 2:1 rectangle of that area is 2,131 x 1,065 um, which
+the placement grid rounds to 2132.16 x 1065.96 um. With a margin of about 15 um on each
+side for the power ring's clearance and the pins, the die is 2162.88 x 1096.20 um
+(2.371 mm2). This outline was fixed at RTL freeze and does not grow. The plan's earlier
+estimate of 0.62 mm2 of cells, from the 31,000 cells assumed before trial synthesis, would
+have given a die about 20% larger. Synthesis gives about 17,000 logic cells, and the
+specification's ceiling is 34,000.
 
 .. code-block:: text
 
@@ -611,9 +617,35 @@ center. The cascade runs through the center column registers, so no path goes st
 one macro to another. The tag buffer stands in the west band with its pins facing east,
 next to the input register. The pulse tables sit at the east end, pins toward the pulse
 stage and the output registers. The trap logic, which needs all four colorants of one
-neighborhood, is at the center of the ring. The south pin field lies between LB2 and PT3,
-with the APB and BIST logic just north of it. Channels between macros are at least 45 um
+neighborhood, is at the center of the ring. Channels between macros are at least 45 um
 and every macro has a 20 um placement halo.
+
+The ``sr_`` pins are on the west edge in Metal3, between the tag buffer and the north-west
+line buffer, and the ``vm_`` pins on the east edge in Metal3, between the pulse tables. The
+other 187 pins lie in the south field between LB2 and PT3, with the APB and BIST logic just
+north of it. The field is 156 um wide inside the halos, and the pins span 154 um of it
+(x = 1452.96 to 1607.04 um). From west to east they come in four groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+   * - BIST
+     - ``bist_en``, ``bist_sel``, ``bist_addr``, ``bist_we``, ``bist_re``, ``bist_wdata``, ``bist_rdata`` (80)
+   * - scan and test controls
+     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (20)
+   * - clocks and resets
+     - ``rst_n``, ``clk``, ``presetn``, ``pclk`` (4)
+   * - APB
+     - ``apb_psel`` to ``apb_pslverr`` (83)
+
+Within a group the pins alternate between Metal2 and Metal4 on the 0.48 um track grid, one
+or two tracks apart, so that pins on the same layer are at least 0.96 um apart. The groups
+are separated by 2.9 to 4.3 um. ``clk`` and ``pclk`` are both on Metal4 with 2.9 um (five
+free tracks) to each neighbour, which leaves the chip top room for a shield wire on either
+side. The floorplan check holds the spread, the track pitch, the clock clearance and the
+group order.
 
 Signals use Metal1 to Metal5. The power grid uses Metal1 follow-pin rails, horizontal Metal5
 straps and vertical TopMetal1 straps. The block's supply pins are its TopMetal1 straps.

@@ -148,18 +148,14 @@ proc ordered_ports {patterns} {
     return $names
 }
 
-# Spreads ports evenly between two points of one edge, on whole tracks, taking the layers in turn
+# Spreads ports evenly between two points of the west or east edge, on whole tracks
 proc place_edge_pins {names layers edge from to pitch} {
     set count [llength $names]
     set step [expr {floor(($to - $from) / ($count + 1) / $pitch) * $pitch}]
     if {$step * [llength $layers] < 2 * $pitch} {
         error "$count pins do not fit on $edge between $from and $to"
     }
-    if {$edge eq "south"} {
-        set size {0.2 1.0}
-    } else {
-        set size {1.0 0.2}
-    }
+    set size {1.0 0.2}
     set die [ord::get_die_area]
     set position [expr {[snap $from $pitch] + $step}]
     set index 0
@@ -167,7 +163,6 @@ proc place_edge_pins {names layers edge from to pitch} {
         switch $edge {
             west  { set location [list [lindex $die 0] $position] }
             east  { set location [list [lindex $die 2] $position] }
-            south { set location [list $position [lindex $die 1]] }
         }
         set layer [lindex $layers [expr {$index % [llength $layers]}]]
         place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary -placed_status
@@ -184,12 +179,52 @@ place_edge_pins [lreverse $names] Metal3 west [expr {$tag_top + $halo}] [expr {$
 set names [ordered_ports {vm_valid vm_sos vm_sol vm_data*}]
 place_edge_pins [lreverse $names] Metal3 east [expr {$core_bottom + $table_height + $halo}] [expr {$core_top - $table_height - $halo}] 0.42
 
-# Test, BIST, clocks, resets and APB in the south field between the line buffers and the pulse
-# tables. The field is narrow, so the pins alternate between Metal2 and Metal4.
-set names [ordered_ports {bist_en bist_sel* bist_addr* bist_we bist_re bist_wdata* bist_rdata*
-                          rst_n clk scan_mode scan_en scan_in* scan_out* presetn pclk
-                          apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr}]
-place_edge_pins $names {Metal2 Metal4} south [expr {$line_row_end + $halo}] [expr {$table_x0 - $halo}] 0.48
+# South field between the line buffers and the pulse tables, west to east: BIST, scan and test
+# controls, clocks and resets, APB. Interfaces are set six slots apart and each clock four slots
+# from its neighbours, so that the top can run a shield beside it. The slots are then spread over
+# the whole field on whole tracks, alternating Metal2 and Metal4.
+set groups [list \
+    [ordered_ports {bist_en bist_sel* bist_addr* bist_we bist_re bist_wdata* bist_rdata*}] \
+    [ordered_ports {scan_mode scan_en scan_in* scan_out*}] \
+    [ordered_ports {rst_n clk presetn pclk}] \
+    [ordered_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr}]]
+set slot 0
+set previous {}
+set slots {}
+foreach group $groups {
+    set first 1
+    foreach name $group {
+        if {$previous eq {}} {
+            set gap 1
+        } elseif {$first} {
+            set gap 6
+        } elseif {$name in {clk pclk} || $previous in {clk pclk}} {
+            set gap 4
+        } else {
+            set gap 1
+        }
+        incr slot $gap
+        lappend slots $name $slot
+        set previous $name
+        set first 0
+    }
+}
+incr slot
+
+set field_from [snap_up [expr {$line_row_end + $halo}] 0.48]
+set field_to [snap_down [expr {$table_x0 - $halo}] 0.48]
+set tracks [expr {round(($field_to - $field_from) / 0.48)}]
+if {$tracks < $slot} {
+    error "south field has $tracks tracks for $slot slots"
+}
+set die_bottom [lindex [ord::get_die_area] 1]
+set index 0
+foreach {name position} $slots {
+    set x [expr {$field_from + round(double($position) * $tracks / $slot) * 0.48}]
+    set layer [lindex {Metal2 Metal4} [expr {$index % 2}]]
+    place_pin -pin_name $name -layer $layer -location [list $x $die_bottom] -pin_size {0.2 1.0} -force_to_die_boundary -placed_status
+    incr index
+}
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -15,6 +15,8 @@ LINE_BUFFERS = {"u_line_buffer0": ("north", "R0"), "u_line_buffer1": ("north", "
 PULSE_TABLES = {"u_pulse_table0": ("north", "R0"), "u_pulse_table1": ("north", "R0"),
                 "u_pulse_table2": ("south", "MX"), "u_pulse_table3": ("south", "MX")}
 SOUTH_PORTS = ("apb_", "bist_", "scan_", "clk", "rst_n", "pclk", "presetn")
+SOUTH_GROUPS = (("bist",), ("scan",), ("clk", "rst_n", "pclk", "presetn"), ("apb",))
+TRACK = 0.48
 
 
 def parse_arguments():
@@ -153,6 +155,63 @@ def check_pins(check, block, args, micron):
             check.expect(False, f"pin {name} has no assigned edge")
 
 
+def interface_of(name):
+    for index, group in enumerate(SOUTH_GROUPS):
+        if name.split("[")[0].split("_")[0] in group or name in group:
+            return index
+    return None
+
+
+def check_pin_field(check, block, args, micron):
+    die = block.getDieArea()
+    macros = macros_of(block)
+    line2 = find(macros, "u_line_buffer2")
+    table3 = find(macros, "u_pulse_table3")
+    if line2 is None or table3 is None:
+        check.expect(False, "no line buffer 2 or pulse table 3 to bound the south field")
+        return
+    pins = []
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                if box.yMin() == die.yMin() and bterm.getSigType() not in ("POWER", "GROUND"):
+                    pins.append(((box.xMin() + box.xMax()) / 2 / micron, box.getTechLayer().getName(), bterm.getName()))
+    pins.sort()
+    check.expect(len(pins) > 2, f"{len(pins)} pins on the south edge")
+    if len(pins) < 3:
+        return
+
+    # Spread over the field inside the halos
+    field_from = line2.getBBox().xMax() / micron + args.halo
+    field_to = table3.getBBox().xMin() / micron - args.halo
+    extent = pins[-1][0] - pins[0][0]
+    check.expect(extent >= 0.9 * (field_to - field_from),
+                 f"south pins span {extent:.2f} um of a {field_to - field_from:.2f} um field")
+
+    # Whole tracks, and twice the track pitch on one layer
+    tight = [(a[2], b[2]) for a, b in zip(pins, pins[1:]) if b[0] - a[0] < TRACK - 0.005]
+    check.expect(not tight, f"{len(tight)} south pin pairs closer than one track, first {tight[:2]}")
+    for layer in ("Metal2", "Metal4"):
+        same = [pin for pin in pins if pin[1] == layer]
+        tight = [(a[2], b[2]) for a, b in zip(same, same[1:]) if b[0] - a[0] < 2 * TRACK - 0.005]
+        check.expect(not tight, f"{len(tight)} {layer} south pin pairs closer than {2 * TRACK:.2f} um, first {tight[:2]}")
+
+    # A free track on each side of a clock
+    for index, (x, layer, name) in enumerate(pins):
+        if name not in ("clk", "pclk"):
+            continue
+        neighbors = [pins[other] for other in (index - 1, index + 1) if 0 <= other < len(pins)]
+        close = [other[2] for other in neighbors if abs(other[0] - x) < 2 * TRACK - 0.005]
+        check.expect(not close, f"{name} has no free track toward {close}")
+
+    # Interfaces in runs of their own, west to east
+    order = [interface_of(name) for _, _, name in pins]
+    check.expect(None not in order, f"south pin {pins[order.index(None)][2] if None in order else ''} belongs to no interface")
+    runs = [group for index, group in enumerate(order) if index == 0 or group != order[index - 1]]
+    check.expect(runs == sorted(runs) and len(runs) == len(set(runs)),
+                 f"south interfaces are not in single runs in the order BIST, scan, clocks and resets, APB: {runs}")
+
+
 def check_layers(check, block, args, micron):
     tech = block.getDataBase().getTech()
     top = tech.findLayer(args.top_layer).getRoutingLevel()
@@ -234,6 +293,7 @@ def main():
     check_macros(check, placed, args, micron)
     check_keepouts(check, placed, args, micron)
     check_pins(check, placed, args, micron)
+    check_pin_field(check, placed, args, micron)
     check_layers(check, placed, args, micron)
     check_scan(check, placed, args, micron)
     for failure in check.failures:
