@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Counts the standard cells that an ECO resized, added, removed or moved against the base.
+"""Counts the standard cells that an ECO resized, added, removed or moved against the base, and the
+nets that it routed again.
 
 Run under OpenROAD's Python: openroad -python -exit eco/count_changes.py --base BASE.odb --eco ECO.odb
 """
 import argparse
 import os
+import re
 import sys
 
 import odb
@@ -19,6 +21,8 @@ def parse_arguments():
     parser.add_argument("--eco", required=True)
     parser.add_argument("--limit-pct", type=float, default=4.0)
     parser.add_argument("--list", help="file for the changed cells, one a line")
+    parser.add_argument("--base-def", help="DEF of the base, to count rerouted nets")
+    parser.add_argument("--eco-def", help="DEF of the round")
     return parser.parse_args()
 
 
@@ -39,6 +43,23 @@ def standard_cells(path):
     if not cells:
         sys.exit(f"FAIL no standard cell in {path}")
     return cells
+
+
+def net_wiring(path):
+    if not os.path.isfile(path):
+        sys.exit(f"FAIL missing DEF {path}")
+    with open(path) as design:
+        text = design.read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if section is None:
+        sys.exit(f"FAIL no NETS section in {path}")
+    wiring = {}
+    for statement in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section.group(1), re.M | re.S):
+        routing = re.search(r"\+ (ROUTED|FIXED|COVER|NOSHIELD)\b.*", statement.group(2), re.S)
+        wiring[statement.group(1)] = " ".join(routing.group(0).split()) if routing else ""
+    if not wiring:
+        sys.exit(f"FAIL no net in {path}")
+    return wiring
 
 
 def main():
@@ -62,6 +83,17 @@ def main():
 
     print(f"base standard cells {len(base)}, eco standard cells {len(eco)}")
     print(f"resized {len(resized)}, added {len(added)}, removed {len(removed)}, moved (same size) {len(moved)}")
+    if arguments.base_def and arguments.eco_def:
+        base_wiring = net_wiring(arguments.base_def)
+        eco_wiring = net_wiring(arguments.eco_def)
+        rerouted = sorted(name for name, wiring in eco_wiring.items() if base_wiring.get(name) != wiring)
+        gone = sorted(set(base_wiring) - set(eco_wiring))
+        print(f"rerouted nets {len(rerouted)} (new or with other wiring), nets removed {len(gone)}")
+        if arguments.list:
+            with open(arguments.list, "a") as listing:
+                for name in rerouted:
+                    listing.write(f"rerouted {name}\n")
+
     verdict = "PASS" if share <= arguments.limit_pct else "FAIL"
     print(f"{verdict} changed cells {changed} = {share:.2f}% of the base, limit {arguments.limit_pct:.2f}%")
     return 0 if verdict == "PASS" else 1

@@ -1,17 +1,21 @@
 # Edge smoother, 120 MHz ECO revision
-include = "signoff/edge_smoother.limits.toml"
+include = ["signoff/edge_smoother.limits.toml", "signoff/power_feed.toml"]
 design = "designs/edge_smoother_eco.json"
 
-# The ECO's start is the flow's base. A run on a held copy of the base names it by -D base=...
+# The ECO's start is the flow's base. A run on another base or round names them by -D base=...,
+# -D flow=... and -D eco=...
 [vars]
 round = "round1"
 base = "build/flow/6_final.odb"
+flow = "build/flow"
+eco = "build/eco"
+views = "build/views"
 
 # The base's synthesized netlist stays the reference, because the RTL is frozen
 [files]
-synth = "build/flow/synth.v"
-odb = "build/eco/$round.odb"
-gds = "build/eco/$round.gds"
+synth = "$flow/synth.v"
+odb = "$eco/$round.odb"
+gds = "$eco/$round.gds"
 
 # Against the routed base, only sizes, buffers, clones and like-pin swaps may differ
 [frozen]
@@ -21,11 +25,11 @@ keep = ["logic", "pins", "outline", "clock_tree"]
 # Abstract and pin order for the chip top, the same for both revisions
 [[rebuilt]]
 committed = "views/edge_smoother.lef"
-built = "build/views/eco/edge_smoother.lef"
+built = "$views/eco/edge_smoother.lef"
 
 [[rebuilt]]
 committed = "views/edge_smoother.pins"
-built = "build/views/eco/edge_smoother.pins"
+built = "$views/eco/edge_smoother.pins"
 
 # Modes, with the core clock at the ECO period
 [[mode]]
