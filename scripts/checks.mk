@@ -12,12 +12,13 @@ SKEW_STAGE    ?= 6_final
 SKEW_CORNERS  ?= slow typ fast
 TM2_GDS       ?= $(FLOW_OUT)/6_final.gds
 SCAN_CHAINS   ?= $(FLOW_OUT)/reports/scan_chains.txt
+IR_FOLDER     ?= build/signoff-full/ir
 
 # No check depends on a flow target, so that a check never starts the flow. Each reads the
 # flow's files as they stand and fails on a missing one.
-.PHONY: own-checks check-scan check-xprop check-port-skew check-tm2
+.PHONY: own-checks check-scan check-xprop check-port-skew check-tm2 current-density
 
-own-checks: check-scan check-xprop check-port-skew check-tm2
+own-checks: check-scan check-xprop check-port-skew check-tm2 current-density
 
 # Gate netlist of a flow database, written into a check's own folder
 define write_netlist
@@ -61,3 +62,10 @@ check-port-skew-%:
 # TopMetal2 wide-line spacing
 check-tm2:
 	$(PYTHON_EXE) scripts/check_tm2.py --gds $(TM2_GDS) --markers $(CHECKS_OUT)/tm2_markers.txt
+
+# Supply current density on sign-off's IR run, a measurement against the kit's limits
+current-density:
+	@mkdir -p $(CHECKS_OUT)
+	openroad -python -exit scripts/current_density.py --ir $(IR_FOLDER) > $(CHECKS_OUT)/current_density.txt 2>&1 || \
+	    (tail -5 $(CHECKS_OUT)/current_density.txt; exit 1)
+	@grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(CHECKS_OUT)/current_density.txt

@@ -1,15 +1,17 @@
 # Edge smoother sign-off configuration
-include = "signoff/edge_smoother.limits.toml"
+include = ["signoff/edge_smoother.limits.toml", "signoff/power_feed.toml"]
 design = "design.json"
 
-# The routed database by default; -D stage=4_place judges the placed one while the back end grows
+# The routed database by default; -D stage=4_place judges the placed one while the back end grows,
+# and -D flow=... a flow run in another folder
 [vars]
 stage = "6_final"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/6_final.gds"
 
 # Modes
 [[mode]]
