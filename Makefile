@@ -146,8 +146,12 @@ ci-flow: place flow-checks check-floorplan early report
 include tb/bench.mk
 include scripts/checks.mk
 include eco/eco.mk
+include views/views.mk
 
 SIGNOFF_THREADS ?= 4
+
+# --record renews runs/signoff.csv from a full run
+SIGNOFF_FLAGS ?=
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -167,17 +171,18 @@ signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds clock-report
 	status=0; \
-	signoff run signoff/edge_smoother.toml -j $(FLOW_THREADS) --out build/signoff-full || status=1; \
+	signoff run signoff/edge_smoother.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) port-timing || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
 # Own checks on the last ECO round, with the base's scan chain report
 eco-own-checks:
-	$(MAKE) -k check-scan check-xprop check-port-skew check-tm2 \
-	    FLOW_OUT=$(ECO_OUT) CHECKS_OUT=build/checks-eco SCAN_CHAINS=$(FLOW_OUT)/reports/scan_chains.txt \
+	$(MAKE) -k check-scan check-xprop check-port-skew check-tm2 current-density \
+	    FLOW_OUT=$(ECO_OUT) CHECKS_OUT=build/checks-eco IR_FOLDER=build/signoff-eco/ir SCAN_CHAINS=$(FLOW_OUT)/reports/scan_chains.txt \
 	    SCAN_STAGES=$(ECO_LAST) XPROP_DESIGNS=$(ECO_LAST) SKEW_STAGE=$(ECO_LAST) TM2_GDS=$(ECO_OUT)/$(ECO_LAST).gds
 
 clean-flow:
