@@ -1,9 +1,10 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
-trial-synthesis,17ffef9,synthesis,,,,,,,"17205 logic cells at GRAD_PLANES=4; 14870 at 3; 13459 at 2"
+trial-synthesis,17ffef9,synthesis,,,,,,,17205 logic cells at GRAD_PLANES=4; 14870 at 3; 13459 at 2
 floorplan-and-placement,68641a0,placement,0.208,0.000,,,,356599,"slow corner 8.695 ns, ideal clocks; -0.154 ns at 8.333 ns; window to neighborhood.features3, 39 levels"
 power-grid,68641a0,power grid,,,,,,,"TopMetal1 4 um at 75.6 um, Metal5 2 um at 20 um over SRAMs; estimated drop under 1%"
-check-floorplan-failures,68641a0,placement,,,,,,,"pulse-table channel 44.96 um caught and fixed; wrong utilization expectation fails as it should"
-first-clock-tree,ed727d3,clock tree,0.225,0.000,,,,415525,"stock tree: register arrivals spread 1.69 ns; -0.137 ns at 8.333 ns; 459 hold buffers; not the planned tree"
+check-floorplan-failures,68641a0,placement,,,,,,,pulse-table channel 44.96 um caught and fixed; wrong utilization expectation fails as it should
+first-clock-tree,ed727d3,clock tree,0.225,0.000,,,,415525,stock tree: register arrivals spread 1.69 ns; -0.137 ns at 8.333 ns; 459 hold buffers; not the planned tree
+neighborhood-split,2ca2611,placement,0.918,0.000,,,,331115,16328 logic cells; +0.556 ns at 8.333 ns; worst path pulse-table read to vm_data; E3 minimum and maximum no longer limit
 clock-tree,d12dd8c,clock tree,0.529,0.000,,,,397367,"slow corner 8.695 ns, placement parasitics; 0.210 ns at 8.333 ns; registers spread 0.375 ns; SRAM pins 0.604 ns ahead of the mean; port registers within 0.225 ns; 295 hold buffers"
 first-route,4e878d3,sign-off,0.924,0.000,0.027,0,0,410720,"SIGNOFF FAIL: 16 antenna nets, slew 0.619 ns at a pulse-table A_DIN, 315.5 fF on line_data1[122], no runs/signoff.csv; drc, lvs, slack and clocks pass"
 route-400um,4e878d3,detailed route,,,,0,0,,"uncommitted variant, nets split at 400 um: one antenna miss left on pixel1[32] (Metal2 ratio 280.4) after three diode rounds"
@@ -11,6 +12,5 @@ route-200um,4e878d3,final,0.29,0.000,-0.06,0,0,,"uncommitted variant, nets split
 routed-signoff,e8d3b29,sign-off,0.636,0.000,0.047,0,0,435247,"SIGNOFF PASS; 300 um split, hold margin 0.1 ns; 0.310 ns at 8.333 ns (flow report); 32.5 mW; IR 0.72 mV; port skew 0.251 ns"
 clean-rebuild-signoff,d99af0b,sign-off,0.636,0.000,0.047,0,0,435247,"SIGNOFF PASS from a clean clone (lock n/a there); synth, odb and def byte-identical to the working checkout; own checks pass; 34 min"
 eco-round1,968213c,ECO round 1 (routed),0.273,0.000,0.046,,0,435250,"SIGNOFF PASS at 8.333 ns on the 08:18 base; no cell changed, 167 nets rerouted; first base (07:56) needed 4 resizes and 62 hold buffers"
-neighborhood-split,2ca2611,placement,0.918,0.000,,,,331115,"16328 logic cells; +0.556 ns at 8.333 ns; worst path pulse-table read to vm_data; E3 minimum and maximum no longer limit"
 ci-fresh-clone,8f15327,placement,0.918,0.000,,,,331115,".ci/run in a fresh clone with empty HOME: exit 0 in 12 min; model 48 tests, signoff lock/design/bench/coverage/mutants pass, flow gates pass, early PARTIAL with lock/sdc/constrained/exceptions pass"
 clean-rebuild-both,c3e2d83,sign-off,0.273,0.000,0.046,0,0,435247,"make signoff from a clean clone with the locked limits: base SIGNOFF PASS (30), ECO SIGNOFF PASS (32) at 8.333 ns, 0 cells changed; own checks pass on both; 69 min"
