@@ -32,13 +32,15 @@ foreach corner $corners {
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 
-# Constraints at the ECO period, on sign-off's parasitics of the base
-set ::CLK_PERIOD $::env(ECO_PERIOD)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+# Constraints at the ECO period, on sign-off's parasitics of the base. The parasitics come
+# first, because the port budgets take as reference the register nearest the mean clock
+# arrival when the constraints are read, and sign-off picks it on extracted parasitics.
 foreach corner $corners {
     read_spef -corner $corner $::env(ECO_PARASITICS)/[dict get $cell_views $corner].spef
 }
+set ::CLK_PERIOD $::env(ECO_PERIOD)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
 
 # Starting slack, in the terms of sign-off's timing report
 set setup_slack 1

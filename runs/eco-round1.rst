@@ -75,8 +75,8 @@ The round now reads the platform's copy.
 Sign-off's figures are from ``--only timing`` on the round's database, which is the base
 unchanged. Hold agrees to 0.1 ps at every corner and setup to 2 ps at typ. At slow the
 round reads 13 ps less setup slack (0.2614 against 0.2741 ns on ``u_strip_input.line[1]``),
-and at fast 6 ps more. Not yet found; the input paths' reference arrival from the port
-budget helper is the first suspect, since sign-off computes it with one corner loaded.
+and at fast 6 ps more. The cause was found on the rebuilt base (below): the round read the
+constraints before the parasitics.
 
 That base met 8.333 ns with 47 ps of hold, so the round changed nothing::
 
@@ -129,20 +129,21 @@ Round on the rebuilt base
 -------------------------
 
 The south pin field moved the clock root, and the rebuilt base (``build/flow-pins``,
-signed off at 8.695 ns in ``build/signoff-pins``) meets 8.333 ns with 34 ps of setup but
+signed off at 8.695 ns in ``build/signoff-pins``) meets 8.333 ns with 77 ps of setup but
 keeps only 11 ps of hold at fast, on a window register into the write data of line buffer 0.
+The round's log lines below are from its second run, with the fix described further down.
 A chip top's flat timing reads hold a few ps worse than the block alone, so the round now
 repairs hold wherever it is under 30 ps, with a 50 ps repair margin, as well as any setup
 miss. On that base it added one hold buffer::
 
-    round1 start slow: setup wns 0.0337 ns, tns 0.000 ns, hold wns 0.0294 ns
-    round1 start typ: setup wns 1.7257 ns, tns 0.000 ns, hold wns 0.0269 ns
-    round1 start fast: setup wns 2.6780 ns, tns 0.000 ns, hold wns 0.0110 ns
+    round1 start slow: setup wns 0.0758 ns, tns 0.000 ns, hold wns 0.0294 ns
+    round1 start typ: setup wns 1.7485 ns, tns 0.000 ns, hold wns 0.0269 ns
+    round1 start fast: setup wns 2.6886 ns, tns 0.000 ns, hold wns 0.0110 ns
     round1: changed cells 1, nets to reroute 2, old wires removed 0
     [INFO DRT-0199]   Number of violations = 0.
     round1: rerouted nets 2, of which 0 outside the changed cells' nets
     round1: detailed route 0 violations, 0 nets over the antenna ratio
-    round1 end fast: setup wns 2.6780 ns, tns 0.000 ns, hold wns 0.0692 ns
+    round1 end fast: setup wns 2.6886 ns, tns 0.000 ns, hold wns 0.0692 ns
 
 The full ECO sign-off of that round (``build/signoff-eco-pins``) passed every check but
 ``record``, whose table still held the old base's figures.
@@ -155,8 +156,8 @@ The full ECO sign-off of that round (``build/signoff-eco-pins``) passed every ch
      - round, end
      - sign-off of the round
    * - setup slow / typ / fast
-     - 0.034 / 1.726 / 2.678
-     - 0.034 / 1.726 / 2.678
+     - 0.076 / 1.749 / 2.689
+     - 0.076 / 1.748 / 2.689
      - 0.077 / 1.747 / 2.685
    * - hold slow / typ / fast
      - 0.029 / 0.027 / 0.011
@@ -171,9 +172,23 @@ The full ECO sign-off of that round (``build/signoff-eco-pins``) passed every ch
      - 2
      - 5
 
-The round's end figures are on sign-off's parasitics of the base, with the new buffer's
-nets estimated. Sign-off reads 43 ps more setup at slow than the round, on the
-``sr_valid`` input paths, which is the open difference noted above, grown on this base.
+Hold does not depend on the period, so the round's start can be held against the base's own
+sign-off at 8.695 ns (``build/signoff-pins``): 0.0294 / 0.0269 / 0.0110 ns there, the same
+to 0.1 ps as the round's start. The round's end figures are on sign-off's parasitics of the base, with the new buffer's
+nets estimated.
+
+In this first run on the rebuilt base the round read 43 ps less setup at slow than
+sign-off, on the ``sr_valid`` input paths. The port budgets take as reference the register
+nearest the mean clock arrival at the moment the constraints are read. Sign-off reads its
+SPEF first, and the round read it after the constraints, so the two chose different
+references (one corner loaded, same SPEF)::
+
+    constraints first:  g_engine2.u_gradient_engine2.ax3_next[0]$_DFF_PN0_/CLK at 2.005 ns   slack 0.0337 ns
+    parasitics first:   u_gradient_engine3.column_difference3[24]$_DFF_PN0_/CLK at 1.962 ns  slack 0.0768 ns
+
+The round now reads the parasitics first. Run again on the same base it starts at
+0.0758 / 1.7485 / 2.6886 ns of setup (sign-off 0.0767 / 1.7467 / 2.6848) and 0.0294 /
+0.0269 / 0.0110 ns of hold, and writes the same DEF, byte for byte, as the first run.
 
 Sign-off counts three more rerouted nets than the round. They are clock nets
 (``clknet_1_0_3_clk_regs``, ``u_apb_registers.line_clock``, ``u_neighborhood.stage4_clk``)
@@ -196,7 +211,7 @@ reached ``u_strip_input._108_`` and stopped with RSZ-0074 even after the fresh g
 route (route to 4 of 7 pins), so repairs past that net are not possible yet. Hold
 repair and added buffers ran on the rebuilt base (above). The antenna passes have not run. Sign-off
 timing, equivalence, DRC and LVS were not run on the trial, and the GDS of the trial
-was not written. The 13 ps at slow setup above is open.
+was not written. The 13 ps at slow setup on the old base came from the order of constraints and parasitics, now fixed.
 
 Sign-off's ``frozen`` check refuses a 0-change round: its database is byte-identical to
 the base, and the check stops with "frozen.start is the final layout itself". On the old

@@ -59,9 +59,9 @@ Open and known weaknesses:
   GRAD_PLANES. No logic is added to reach a size.
 - **Hold margin of the base** is 11 ps at the fast corner, on one path into line buffer 0.
   The ECO revision repairs it to 69 ps.
-- **ECO round timing** reads up to 43 ps less setup at slow than sign-off on the
-  `sr_valid` input paths (`runs/eco-round1.rst`). A repair trial at 7.9 ns stopped at
-  -0.008 ns, with RSZ-0074 past one net.
+- **ECO repair of setup** has run only as a trial at 7.9 ns, which stopped at -0.008 ns
+  with RSZ-0074 past one net (`runs/eco-round1.rst`). The 120 MHz round needs hold repair
+  alone.
 - **Taper marks.** Three clock nets next to the ECO's buffer lose their TAPER marks in the
   round. Their shapes are unchanged, and sign-off counts them as rerouted.
 - **Not reachable at the ports:** a configuration write refused because the path is
