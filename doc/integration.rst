@@ -48,8 +48,9 @@ clock-to-output.
      - shift and capture identical, func differs in the ``clk`` period
 
 The ECO revision is the base with one hold buffer added (``hold8920``, on the write data of
-line buffer 0) and two nets routed again, as the ECO round's run record gives. Nothing
-else in the layout differs.
+line buffer 0) and its two nets routed again. Sign-off's ``frozen`` check counts five nets
+rerouted, because three clock nets next to the buffer lost the TAPER marks of their pin
+ends while keeping their shapes. No cell was resized or moved.
 
 The models are written without a driving cell on the inputs, so the top's own drivers
 apply to their arcs. The SPEF is the kit's nominal extraction with the capacitance scaled by
@@ -114,10 +115,12 @@ TopVia2 cuts at each crossing. Wide TopMetal2 lines that run side by side for mo
 
 Of the specification's 3% IR limit (36 mV at 1.2 V) the block takes 1% (12 mV) and leaves
 2% to the top's grid, TopVia2 and the package. Sign-off feeds the block at exactly those
-crossings (``signoff/power_feed.toml``, 200 um pitch). The block's drop and the worst current
-density on each supply are in the power-grid run record and the README, from the release
-run. Fed only at the strap ends the drop is about twice as high, and from the south ends
-alone about four times, both still within the block's share.
+crossings (``signoff/power_feed.toml``, 200 um pitch). In the release run the block's worst
+static drop was 0.97 mV (0.081%) on the base and 1.01 mV (0.084%) on the ECO revision, at
+about 33 mW on the bench's workload. The worst current density was 18% of the kit's limit,
+on a Metal1 rail, and under 1.5% on every other layer. Fed only at the strap ends the drop
+is about twice as high, and from the south ends alone about four times, both still within
+the block's share.
 
 The block has no decap cells.
 
@@ -149,51 +152,63 @@ The block balances its own trees, and the Liberty models carry the insertion del
 port budgets of the specification count from the mean clock arrival at the block's
 registers.
 
-.. list-table:: Clock arrivals at the registers from the pin, in ns, both revisions
+.. list-table:: Clock arrivals from the pin, in ns, both revisions
    :header-rows: 1
 
    * - clock
      - corner
-     - mean
-     - minimum
-     - maximum
-     - SRAM clock pins (mean)
+     - sign-off's mean (budget reference)
+     - registers, mean
+     - registers, minimum
+     - registers, maximum
+     - SRAM clock pins, mean
    * - ``clk``
      - slow
+     - 1.868
      - 1.821
      - 1.570
      - 2.085
      - 1.109
    * - ``clk``
      - typ
+     - 1.189
      - 1.187
      - 1.029
      - 1.349
      - 0.727
    * - ``clk``
      - fast
+     - 0.807
      - 0.827
      - 0.718
      - 0.932
      - 0.517
    * - ``pclk``
      - slow
+     - 0.804
      - 0.794
      - 0.763
      - 0.832
      -
    * - ``pclk``
      - typ
+     - 0.512
      - 0.511
      - 0.487
      - 0.540
      -
    * - ``pclk``
      - fast
+     - 0.346
      - 0.349
      - 0.333
      - 0.366
      -
+
+Sign-off's mean is the clock arrival that it reports and counts the port budgets from. The
+register figures come from the flow's clock report on its own extraction (3,182 registers
+on ``clk``, 78 on ``pclk``). The ECO added no clock cell, so both revisions share these
+figures to the picosecond.
 
 .. list-table:: Port budgets against the mean arrival
    :header-rows: 1

@@ -656,9 +656,16 @@ because they break the kit's M1.b rule; fill cells only.
 Power
 -----
 
-At an estimated 110 mW (standard cells about 60 mW, SRAMs about 52 mW from the Liberty read
-and write energies at 120 MHz), the specification's static IR-drop limit of 3% is 36 mV at
-1.2 V. The strap pitch is chosen to keep the drop under 2%.
+The plan estimated 110 mW (standard cells about 60 mW, SRAMs about 52 mW from the Liberty
+read and write energies at 120 MHz). The bench's workload gives about 33 mW on the final
+netlist. The specification's static IR-drop limit of 3% is 36 mV at 1.2 V, and it covers
+the chip top's grid and package as well as the block. The block takes 1% (12 mV) of it
+and leaves 2% to the top.
+
+The chip top feeds the block from TopMetal2 straps running west to east, those of each net
+at most 200 um apart, with TopVia2 wherever they cross a TopMetal1 strap of the same net.
+Sign-off feeds the block's grid at exactly those crossings. At that feed the block's own
+drop is under 0.1% of the supply, and fed only at the south strap ends it is under 0.3%.
 
 Timing budgets
 --------------

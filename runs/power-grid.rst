@@ -125,3 +125,20 @@ current leaving one feed point was 0.39 mA at the 200 um pitch. The limits hold 
 105 C while the slow corner is 125 C, and the currents come from typical-corner power.
 Neither density nor drop was run on the ECO database, whose straps are the same, so the
 same feed points apply.
+
+Release run
+-----------
+
+The pin field moved the clock root and rebuilt the layout, but not the straps, so the
+same feed points apply. In the release run (``runs/release-1.0.rst``, commit e701f4f) the
+ir check read 0.97 mV (0.081%) on the base and 1.01 mV (0.084%) on the ECO revision, and
+``make own-checks`` measured the current density on sign-off's files of each::
+
+    base  VDD   Metal1        0.0443   0.26 um    0.1704      1 mA/um    17.04%  1506.5000, 192.7800
+    base  VSS   Metal1        0.0380   0.26 um    0.1462      1 mA/um    14.62%  1337.2650, 264.8700
+    ECO   VDD   Metal1        0.0462   0.26 um    0.1778      1 mA/um    17.78%  1506.5000, 192.7800
+    ECO   VSS   Metal1        0.0398   0.26 um    0.1532      1 mA/um    15.32%  1337.2650, 264.8700
+
+Every other layer stays under 1.5% of its limit on both (TopMetal1 0.60%, TopVia1 1.20%).
+Both Metal1 figures are 0.26 um fingers of cell supply pins, where the narrow-wire rule of
+the process specification gives a lower ratio.

@@ -14,3 +14,8 @@ clean-rebuild-signoff,d99af0b,sign-off,0.636,0.000,0.047,0,0,435247,"SIGNOFF PAS
 eco-round1,968213c,ECO round 1 (routed),0.273,0.000,0.046,,0,435250,"SIGNOFF PASS at 8.333 ns on the 08:18 base; no cell changed, 167 nets rerouted; first base (07:56) needed 4 resizes and 62 hold buffers"
 ci-fresh-clone,8f15327,placement,0.918,0.000,,,,331115,".ci/run in a fresh clone with empty HOME: exit 0 in 12 min; model 48 tests, signoff lock/design/bench/coverage/mutants pass, flow gates pass, early PARTIAL with lock/sdc/constrained/exceptions pass"
 clean-rebuild-both,c3e2d83,sign-off,0.273,0.000,0.046,0,0,435247,"make signoff from a clean clone with the locked limits: base SIGNOFF PASS (30), ECO SIGNOFF PASS (32) at 8.333 ns, 0 cells changed; own checks pass on both; 69 min"
+ir-feed,6897d04,sign-off (ir only),,,,,,,"old base: feed over every TopMetal1 pin 0.72 mV; strap ends 1.40 mV; south ends 3.23 mV; TopMetal2 every 200 um 0.758 mV (chosen)"
+pin-field,c3fe770,sign-off,0.439,0.000,0.011,0,0,434776,"south field spread to 154 um, clocks 2.88 um clear; base all checks but record pass (build/signoff-pins); hold 11 ps at fast on LB0 write data"
+eco-round1-rebuilt-base,27d8f6d,ECO round 1 (routed),0.077,0.000,0.041,,0,434792,"1 hold buffer for the 30 ps hold target, 2 nets routed, frozen counts 5; all checks but record pass; round read 43 ps less setup than sign-off (constraints before parasitics)"
+eco-round1-spef-first,e701f4f,ECO round 1 (routed),0.077,0.000,0.041,,0,434792,"parasitics read before constraints: round within 4 ps of sign-off at every corner; same DEF as before"
+release-1.0,e701f4f,sign-off,0.439,0.000,0.011,0,0,434776,"make signoff from a clean clone with --record: base SIGNOFF PASS (29), ECO SIGNOFF PASS (31, setup 0.077, hold 0.041 ns at 8.333); --release PASS on both (30, 32); own checks pass; 64 min + 9 min"

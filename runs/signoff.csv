@@ -3,33 +3,33 @@ edge_smoother,bench_latency_cycles,10
 edge_smoother,bench_pixel_rate_permille,992
 edge_smoother,bench_workload_end_ns,592151
 edge_smoother,bench_workload_start_ns,413874
-edge_smoother,cell_area_um2,435247
+edge_smoother,cell_area_um2,434776
 edge_smoother,core_area_um2,2.2728e+06
 edge_smoother,die_area_um2,2.37095e+06
 edge_smoother,excepted_endpoints,432
 edge_smoother,exceptions,10
-edge_smoother,hold_slack_ns,0.046505
+edge_smoother,hold_slack_ns,0.010978
 edge_smoother,max_delays_ns,8
 edge_smoother,period_ns,8.695
-edge_smoother,power_mw,32.4712
-edge_smoother,setup_slack_ns,0.636119
+edge_smoother,power_mw,32.5177
+edge_smoother,setup_slack_ns,0.438767
 edge_smoother,synth_cells,16907
 edge_smoother,timed_endpoints,31775
-edge_smoother,wire_length_um,1.4232e+06
+edge_smoother,wire_length_um,1.42097e+06
 edge_smoother_eco,bench_latency_cycles,10
 edge_smoother_eco,bench_pixel_rate_permille,992
 edge_smoother_eco,bench_workload_end_ns,582704
 edge_smoother_eco,bench_workload_start_ns,411894
-edge_smoother_eco,cell_area_um2,435247
+edge_smoother_eco,cell_area_um2,434792
 edge_smoother_eco,core_area_um2,2.2728e+06
 edge_smoother_eco,die_area_um2,2.37095e+06
 edge_smoother_eco,excepted_endpoints,432
 edge_smoother_eco,exceptions,10
-edge_smoother_eco,hold_slack_ns,0.046478
+edge_smoother_eco,hold_slack_ns,0.040982
 edge_smoother_eco,max_delays_ns,8
 edge_smoother_eco,period_ns,8.333
-edge_smoother_eco,power_mw,33.1992
-edge_smoother_eco,setup_slack_ns,0.272924
+edge_smoother_eco,power_mw,33.2467
+edge_smoother_eco,setup_slack_ns,0.076695
 edge_smoother_eco,synth_cells,16907
 edge_smoother_eco,timed_endpoints,31775
-edge_smoother_eco,wire_length_um,1.42328e+06
+edge_smoother_eco,wire_length_um,1.42098e+06

@@ -12,36 +12,40 @@ SRAM BIST.
 
 ![Routed layout](runs/layout_final.png)
 
-The base revision (115 MHz) and the 120 MHz ECO revision were rebuilt after the
-south pin field was spread out (`runs/pin-field.rst`). Both give sign-off's every check
-but `record` in the working runs listed below, and `record` waits for the clean rebuild
-that renews `runs/signoff.csv`. Until that run has landed, neither revision is signed off
-at this commit.
+**Release 1.0** is commit e701f4f. Built by `make signoff` from a clean checkout of that
+commit, the 115 MHz base and the 120 MHz ECO revision both give **SIGNOFF PASS** from the
+installed `signoff` command, and `signoff run --release` passes on both. The project's own
+checks pass on both databases. The figures below come from that run
+(`runs/release-1.0.rst`), and `runs/signoff.csv` was recorded by it.
 
 ## Targets and results
 
 | target | specification | base, 115 MHz | ECO, 120 MHz |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | all checks but record pass (`build/signoff-pins`) | all checks but record pass (`build/signoff-eco-pins`) |
+| sign-off verdict | SIGNOFF PASS | PASS (29 checks), release PASS (30) | PASS (31 checks), release PASS (32) |
 | core clock period | 8.695 ns, 8.333 ns | 8.695 ns | 8.333 ns |
 | setup slack, func, slow / typ / fast | >= 0 | 0.439 / 2.109 / 3.047 ns | 0.077 / 1.747 / 2.685 ns |
 | hold slack, worst of func, shift, capture, slow / typ / fast | >= 0 | 0.029 / 0.027 / 0.011 ns | 0.241 / 0.114 / 0.041 ns |
 | shift and capture setup, slow | >= 0 | 6.846 ns | 6.846 ns |
+| APB clock | 50 MHz, asynchronous | met (in the func slack above) | met |
 | throughput in a strip | >= 990 per 1000 cycles | 992 | 992 |
 | latency | <= 12 cycles | 10 in every bench run | 10 |
 | standard cells changed by the ECO | <= 4% | | 1 hold buffer added (0.00%), 5 nets rerouted |
-| port registers against the mean clock arrival | 300 ps | 0.271 ns | 0.271 ns |
-| static IR drop, fed from TopMetal2 every 200 um | 3% per rail | 0.081% (0.97 mV) | 0.084% (1.01 mV) |
+| port registers against the mean clock arrival | 300 ps | 0.271 ns (sign-off), 0.192 ns worst (own check, slow) | 0.271 ns |
+| static IR drop, fed from TopMetal2 every 200 um | 3% (block's share 1%) | 0.081% (0.97 mV) | 0.084% (1.01 mV) |
+| worst supply current density | kit's limits | 17.0% of the limit (Metal1), other layers under 1.5% | 17.8% (Metal1) |
 | power on the workload | about 110 mW estimated | 32.5 mW (SRAMs 16.2, clock 9.9) | 33.2 mW |
-| outline | at most 2,371,000 um2 (fixed at RTL freeze) | die 2162.88 x 1096.20 um (2,370,949 um2) | same |
-| routing | Metal1 to Metal5, no TopMetal2 | 0 overflow, 0 router markers | same |
-| DRC, LVS | clean, no waiver | 0 markers, clean | 0 markers, clean |
-| logic cells | planned about 17,000 after trial synthesis, ceiling 34,000 | 16,328 at GRAD_PLANES = 4 | same netlist |
-| coverage, mutants | 90% lines and branches; mutant bars | pass | pass |
+| outline | at most 2,371,000 um2, fixed at RTL freeze | die 2162.88 x 1096.20 um (2,370,949 um2), 57.5% routed | same |
+| south pin field | spread, grouped, clocks clear | x = 1452.96 to 1607.04 um, 0.48 or 0.96 um steps, clocks 2.88 um clear | same |
+| routing | Metal1 to Metal5, no TopMetal2 | 0 overflow, 0 router markers, 0 TopMetal2 shapes | same |
+| DRC, LVS, antennas | clean, no waiver | 0 markers, clean, clean | 0 markers, clean, clean |
+| logic cells | about 17,000 after trial synthesis (ceiling 34,000) | 16,328 at GRAD_PLANES = 4 | same logic |
+| coverage, mutants | 90% lines and branches; mutant bars | 100% lines and branches; 93.3% of mutants caught | same |
 
 The requirements' 31,000 cells was an estimate made before trial synthesis. The
-specification's ceiling is now twice the 16,907 cells of trial synthesis, 34,000, and the
-outline is the one fixed at RTL freeze.
+specification's ceiling is now twice the 16,907 cells of trial synthesis (34,000), and the
+outline is the one fixed at RTL freeze. Run time of the release: 64 minutes for
+`make signoff` on 8 threads, then 9 minutes for the two release runs side by side.
 
 ## Status
 
@@ -49,26 +53,34 @@ RTL freeze is declared at commit 2ca2611. From then on an RTL change needs a rea
 from a report, a review or a failing test, written in its commit. No RTL has changed since.
 
 Closed: specification, interface and review table; reference model and cases; RTL;
-testbench with coverage and mutants; constraints by mode; synthesis, scan, floorplan,
-power grid, placement, clock trees, routing, GDS; the 120 MHz ECO round; hand-off views.
+testbench with coverage and mutants; constraints by mode; synthesis, scan, floorplan with
+the south pin field (`runs/pin-field.rst`), power grid and its feed
+(`runs/power-grid.rst`), placement, clock trees, routing, GDS; the 120 MHz ECO round on
+sign-off's parasitics (`runs/eco-round1.rst`); hand-off views with the full-footprint
+abstract and pin antenna areas (`runs/hand-off-views.rst`); integration notes; release 1.0.
 
 Open and known weaknesses:
 
-- **Clean rebuild** of this commit with `--record` has not run yet.
 - **Size.** The complete function synthesizes to 16,328 logic cells at the largest
   GRAD_PLANES. No logic is added to reach a size.
 - **Hold margin of the base** is 11 ps at the fast corner, on one path into line buffer 0.
-  The ECO revision repairs it to 69 ps.
+  The ECO revision repairs it to 69 ps in functional mode, and its worst hold is 41 ps
+  (`rst_n` into its synchronizer, in the test modes).
 - **ECO repair of setup** has run only as a trial at 7.9 ns, which stopped at -0.008 ns
   with RSZ-0074 past one net (`runs/eco-round1.rst`). The 120 MHz round needs hold repair
   alone.
-- **Taper marks.** Three clock nets next to the ECO's buffer lose their TAPER marks in the
-  round. Their shapes are unchanged, and sign-off counts them as rerouted.
+- **Taper marks.** Three clock nets next to the ECO's buffer lose the TAPER marks of their
+  pin ends in the round. Their shapes are unchanged, and sign-off counts them as rerouted.
+- **A round that changes nothing** writes a database identical to the base, which
+  sign-off's `frozen` check refuses ("frozen.start is the final layout itself"). The
+  current round changes a cell, so the case does not arise in this release.
 - **Not reachable at the ports:** a configuration write refused because the path is
   still busy after a disable, and the mutant survivors listed in `runs/mutant-survivors.rst`.
 - **Random start in RTL simulation.** Clock-gated banks keep their start value when
   the synchronized reset never has a falling edge in simulation; the bench's
   power-on sequence gives every clear an edge. Netlists clear on the level.
+- **Not run:** flat timing and the kit's stricter antenna deck at a chip top (there is no
+  chip top here), and metal density, which sign-off does not check.
 - `signoff/pending` is empty: nothing is waived.
 
 ## Use
