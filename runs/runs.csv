@@ -19,3 +19,4 @@ pin-field,c3fe770,sign-off,0.439,0.000,0.011,0,0,434776,"south field spread to 1
 eco-round1-rebuilt-base,27d8f6d,ECO round 1 (routed),0.077,0.000,0.041,,0,434792,"1 hold buffer for the 30 ps hold target, 2 nets routed, frozen counts 5; all checks but record pass; round read 43 ps less setup than sign-off (constraints before parasitics)"
 eco-round1-spef-first,e701f4f,ECO round 1 (routed),0.077,0.000,0.041,,0,434792,"parasitics read before constraints: round within 4 ps of sign-off at every corner; same DEF as before"
 release-1.0,e701f4f,sign-off,0.439,0.000,0.011,0,0,434776,"make signoff from a clean clone with --record: base SIGNOFF PASS (29), ECO SIGNOFF PASS (31, setup 0.077, hold 0.041 ns at 8.333); --release PASS on both (30, 32); own checks pass; 64 min + 9 min"
+ci-fresh-clone-release,b9c2723,placement,,,,,,,".ci/run in a fresh clone with empty HOME: exit 0 in 398 s; check_floorplan 356 passed including the pin field"

@@ -96,8 +96,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's unit tests and the case-file check, sign-off's lock, design,
 bench, coverage and mutant checks on the RTL, the flow through global placement
 with its gates (flow checks, floorplan and scan check, `signoff run --early`), the
-scan shift on the placed netlist and the four-state runs. It took 12 minutes in a fresh
-clone with an empty HOME (commit 8f15327, exit 0).
+scan shift on the placed netlist and the four-state runs. It took 7 minutes in a fresh
+clone with an empty HOME (commit b9c2723, exit 0).
 
 `make signoff` rebuilds everything from a clean checkout: the base to GDS and its
 sign-off, the own checks (scan shift, four-state runs, port skew, TopMetal2 spacing, and
