@@ -13,7 +13,7 @@ Commands
 
 ::
 
-    git clone /work/main clean && cd clean
+    git clone REPOSITORY clean && cd clean
     make signoff SIGNOFF_FLAGS=--record
     signoff run signoff/edge_smoother.toml --release -j 7 --out build/signoff-release
     signoff run signoff/edge_smoother_eco.toml --release -j 7 --out build/signoff-release-eco
