@@ -3,10 +3,10 @@ Release 1.0
 
 Release 1.0 was built by ``make signoff`` in a fresh clone of commit e701f4f, with the locked
 limits beside it and an empty ``build/``, on 8 threads (the ECO round on 4). The same clone
-then ran sign-off's release bars on both configurations. The base database, both ECO
-databases and the GDS are byte-identical to the working runs of the pin-field rebuild
-(``build/flow-pins``, ``build/eco-pins2``), so the flow repeats exactly at these thread
-counts.
+then ran sign-off's release bars on both configurations. The base and ECO databases and the
+ECO DEF are byte-identical to the working runs of the pin-field rebuild (``build/flow-pins``,
+``build/eco-pins2``), and the GDS differ from them only in the date stamps of their
+records, so the flow repeats exactly at these thread counts.
 
 Commands
 --------
