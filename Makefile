@@ -36,7 +36,7 @@ $(STAMPS)/settings.sha: FORCE
 	@echo "$(GRAD_PLANES) $(CLK_PERIOD) $(CORE_UTILIZATION) $(PLACE_DENSITY) $(RTL_FILES)" | cmp -s - $@ || \
 	    echo "$(GRAD_PLANES) $(CLK_PERIOD) $(CORE_UTILIZATION) $(PLACE_DENSITY) $(RTL_FILES)" > $@
 
-.PHONY: model-test test signoff-function FORCE synth floorplan pdn place cts clock-report global-route route final gds image-final signoff report flow-checks early check-floorplan ci-flow ci clean-flow
+.PHONY: model-test test signoff-function FORCE synth floorplan pdn place cts clock-report global-route route final gds image-final placement-picture signoff report flow-checks early check-floorplan ci-flow ci clean-flow
 
 # Synthesis
 synth: $(FLOW_OUT)/synth.v
@@ -138,6 +138,10 @@ image: $(FLOW_OUT)/4_place.odb
 image-final: $(FLOW_OUT)/6_final.odb
 	klayout -b -r scripts/layout_image.py -rd def_file=$(FLOW_OUT)/6_final.def -rd image=runs/layout_final.png -rd width=800
 
+# Placement of the routed base, standard cells coloured by unit
+placement-picture: $(FLOW_OUT)/6_final.odb
+	openroad -python -exit scripts/placement_picture.py --database $(FLOW_OUT)/6_final.odb --out runs/layout_units.png
+
 # Continuous integration: the flow through global placement and its gates
 ci-flow: place flow-checks check-floorplan early report
 	$(MAKE) -k check-scan-4_place check-xprop-rtl check-xprop-synth
@@ -174,16 +178,23 @@ signoff:
 	signoff run signoff/edge_smoother.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) eco130-signoff || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) port-timing || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
+	$(MAKE) -k eco130-own-checks || status=1; \
 	exit $$status
 
-# Own checks on the last ECO round, with the base's scan chain report
+# Own checks on an ECO round, with the base's scan chain report
+eco_checks = $(MAKE) -k check-scan check-xprop check-port-skew check-tm2 current-density \
+	    FLOW_OUT=$(ECO_OUT) CHECKS_OUT=build/$(1) IR_FOLDER=build/$(2)/ir SCAN_CHAINS=$(FLOW_OUT)/reports/scan_chains.txt \
+	    SCAN_STAGES=$(3) XPROP_DESIGNS=$(3) SKEW_STAGE=$(3) TM2_GDS=$(ECO_OUT)/$(3).gds
+
 eco-own-checks:
-	$(MAKE) -k check-scan check-xprop check-port-skew check-tm2 current-density \
-	    FLOW_OUT=$(ECO_OUT) CHECKS_OUT=build/checks-eco IR_FOLDER=build/signoff-eco/ir SCAN_CHAINS=$(FLOW_OUT)/reports/scan_chains.txt \
-	    SCAN_STAGES=$(ECO_LAST) XPROP_DESIGNS=$(ECO_LAST) SKEW_STAGE=$(ECO_LAST) TM2_GDS=$(ECO_OUT)/$(ECO_LAST).gds
+	$(call eco_checks,checks-eco,signoff-eco,$(ECO_LAST))
+
+eco130-own-checks:
+	$(call eco_checks,checks-eco130,signoff-eco130,$(ECO130_LAST))
 
 clean-flow:
 	rm -rf $(FLOW_OUT)/stamps $(FLOW_OUT)/*.odb $(FLOW_OUT)/synth* $(FLOW_OUT)/*.guide \

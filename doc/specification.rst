@@ -653,6 +653,31 @@ TopMetal2 belongs to the chip top and is never used. The Metal5 straps cross the
 vertical Metal4 supply pins (``VDD``, ``VDDARRAY``, ``VSS``). No decap cells are used,
 because they break the kit's M1.b rule; fill cells only.
 
+The figure below is drawn by ``make placement-picture`` from the routed base database
+(``6_final.odb``). Every standard cell is coloured by the top-level instance that holds it.
+The clock tree, the repair buffers and the antenna diodes belong to no unit and are grey,
+and fill cells, the power grid and the routing are left out. The nine macros are outlined
+and carry their instance names. The pins are marked on the die edge in the colour of their
+port group, and the south field is repeated five times larger below the die.
+
+.. figure:: ../runs/layout_units.png
+   :width: 100%
+   :alt: Placement of the routed base, standard cells coloured by unit
+
+   Placement of the routed base by unit
+
+The input register of ``u_strip_input`` sits in the north-west corner right beside the
+``sr_`` pins, while its column counter and prefetch address form a small cluster under LB1.
+The gradient engines fill the middle of the ring in an order other than the sketch above
+(plane C to the south-west, M to the north-west, Y to the north and K to the north-east), and
+``u_neighborhood``, ``u_edge_classifier`` and ``u_trap_thin`` follow toward the east, where
+``u_pulse_stage`` spreads through the band between the pulse tables to the ``vm_`` pins. The
+APB registers and the handshake fill the gap between LB2 and PT3, the handshake nearest the
+``apb_`` pins, and ``u_bist_mux`` runs down the west side of the gap above the ``bist_`` pins
+and along the row north of the south line buffers. The band between the tag buffer and the
+engines holds little besides line-buffer registers and tie cells along the macro pin edges,
+so the logic is packed toward the centre of the core.
+
 Power
 -----
 
@@ -680,18 +705,23 @@ uncertainty 50 ps.
    * - path
      - 115 MHz
      - 120 MHz
+     - 130 MHz
    * - line-buffer read (6.62 ns x 1.05) to its scan-flop register, after 0.25 ns uncertainty, 0.32 ns setup and 0.17 ns of clock-path OCV, before useful skew
      - 1.00 ns
      - 0.64 ns
+     - 0.00 ns
    * - pulse-table read (6.31 ns x 1.05) through the mux to the output register, same terms
      - 1.33 ns
      - 0.97 ns
+     - 0.33 ns
    * - ``sr_`` port to the input register (period minus 3.7 ns and uncertainty)
      - 4.75 ns
      - 4.38 ns
+     - 3.74 ns
    * - output register to the ``vm_`` port (period minus 4.2 ns and uncertainty)
      - 4.25 ns
      - 3.88 ns
+     - 3.24 ns
 
 As a worked case, the line-buffer read at 120 MHz: 8.333 - 6.62 x 1.05 - 0.25 - 0.32 - 0.17
 leaves 0.64 ns for the wire from the macro pin to its register. The early SRAM clock branch
@@ -699,7 +729,29 @@ adds about 0.5 ns to both read paths. For this reason the read registers and the
 override mux sit within about 100 um of the macro pins, since the clock-to-output grows with
 load (6.42 ns at the pin's 64 fF limit at the slow corner). The logic paths are pipelined for
 8.333 ns from the start, so the ECO can close 120 MHz by resizing and buffering alone.
-Crossings are bounded by ``set_max_delay -ignore_clock_latency`` of at most 8 ns.
+At 130 MHz the line-buffer read has nothing left before useful skew, so it rests entirely
+on the early SRAM clock branch.
+Crossings are bounded by ``set_max_delay -ignore_clock_latency`` at one core period of the
+revision (8 ns at 115 and 120 MHz, 7.692 ns at 130 MHz).
+
+The strip-reader input is the interface that limits the core clock. The ``sr_`` pins sit on
+the west edge at y = 771 to 835 um, and the input register (``pixel0``) is placed right
+beside them, but the strip input's control registers (``read_address``, ``running``,
+``line``) sit about 1 mm further east under LB1, next to the line buffers that they
+address. A ``sr_valid`` edge therefore crosses about 900 um of buffered wire (about 1.0 ns
+at the slow corner) and then eight gates of the control logic (about 1.9 ns) within the
+3.74 ns that the 3.7 ns input budget leaves at 130 MHz. On the released 120 MHz database,
+timed at 7.692 ns on sign-off's parasitics, this class failed by 0.565 ns over 25 endpoints
+(TNS -8.57 ns), while register-to-register paths and outputs met. The ECO's second round
+recovers it by taking out the hold gates that placement had put on the shared input nets,
+sizing the control inputs' repeaters and resizing the logic behind them
+(``runs/eco-130.rst`` gives the figures).
+
+An RTL revision would register the ``sr_`` inputs at the west edge, in a flop stage placed
+beside the pins. The port budget would then cover only the pin-to-flop wire, while the
+distribution to the control registers and the control logic would get a full core cycle.
+This takes one of the two spare cycles of latency (11 of the 12 allowed) and would move the
+limit from the strip-reader interface to the line-buffer read.
 
 Late change
 -----------
@@ -710,6 +762,10 @@ standard cells only. Function, macros, pins, the power grid and the clock tree s
 routed. Across all rounds at most 4% of the standard-cell instances change. Each round is
 proved equivalent to the frozen RTL and signed off at 8.333 ns with every other limit
 unchanged.
+
+The 130 MHz speed grade is a further round of the same kind on the routed 120 MHz round,
+signed off at 7.692 ns. The 4% allowance counts the changes of both rounds against the
+base, and the frozen check still compares against the base.
 
 Verification figures
 --------------------

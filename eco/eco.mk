@@ -59,3 +59,39 @@ designs/edge_smoother_eco.json: design.json eco/eco_design.py
 
 eco-signoff: eco eco-design views-eco
 	signoff run signoff/edge_smoother_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff-eco
+
+# 130 MHz revision: round 2 on the routed round 1, at its own period and crossing bounds
+ECO130_PERIOD := 7.692
+ECO130_LAST   := round2
+ECO130_SDC    := constraints/bounds_130.sdc
+
+# Sign-off's extraction of round 1, which the 120 MHz sign-off run writes
+ECO_SIGNOFF_PARASITICS ?= build/signoff-eco/parasitics
+ECO_SIGNOFF_SPEF       := $(addprefix $(ECO_SIGNOFF_PARASITICS)/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef)
+
+.PHONY: eco130 eco130-count eco130-signoff eco130-design
+
+$(ECO_SIGNOFF_SPEF):
+	@echo "FAIL missing $@, written by the 120 MHz sign-off run (make eco-signoff)"; exit 1
+
+$(ECO_OUT)/round2.odb: $(ECO_OUT)/round1.odb $(ECO_SIGNOFF_SPEF) eco/round2.tcl eco/spef_without.py views/parasitics.tcl $(ECO130_SDC) constraints/crossings_130.sdc
+	@mkdir -p $(ECO_OUT)/logs
+	ECO_START=$(ECO_OUT)/round1.odb ECO_PARASITICS=$(ECO_SIGNOFF_PARASITICS) ECO_ROUND=round2 ECO_PERIOD=$(ECO130_PERIOD) \
+	    ECO_SDC_EXTRA="$(ECO130_SDC)" FLOW_OUT=$(ECO_OUT) FLOW_THREADS=$(ECO_THREADS) \
+	    $(OPENROAD) eco/round2.tcl > $(ECO_OUT)/logs/round2.log 2>&1 || (tail -20 $(ECO_OUT)/logs/round2.log; exit 1)
+	@grep '^round2' $(ECO_OUT)/logs/round2.log | grep -v 'hold gate'
+
+# Cells changed across rounds 1 and 2 against the base
+eco130-count: $(ECO_OUT)/$(ECO130_LAST).odb
+	openroad -python -exit eco/count_changes.py --base $(ECO_BASE).odb --eco $< --list $(ECO_OUT)/reports/changed_cells_130.txt \
+	    --base-def $(ECO_BASE).def --eco-def $(ECO_OUT)/$(ECO130_LAST).def
+
+eco130: $(ECO_OUT)/$(ECO130_LAST).odb $(ECO_OUT)/$(ECO130_LAST).gds eco130-count
+
+eco130-design: designs/edge_smoother_130.json
+
+designs/edge_smoother_130.json: design.json eco/eco_design.py
+	$(PYTHON) eco/eco_design.py --period $(ECO130_PERIOD) design.json $@
+
+eco130-signoff: eco130 eco130-design views-eco130
+	signoff run signoff/edge_smoother_130.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff-eco130

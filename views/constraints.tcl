@@ -12,4 +12,10 @@ set mode $::env(VIEW_MODE)
 set ::CLK_PERIOD $::env(VIEW_PERIOD)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+foreach extra $::env(VIEW_EXTRA) {
+    lassign [split $extra :] extra_mode file
+    if {$extra_mode eq $mode} {
+        read_sdc $file
+    }
+}
 write_sdc -no_timestamp $view/edge_smoother_$mode.sdc

@@ -1,4 +1,4 @@
-# Hand-off views of both revisions, included by the main Makefile after eco/eco.mk
+# Hand-off views of the three revisions, included by the main Makefile after eco/eco.mk
 
 VIEWS_OUT    ?= build/views
 VIEW_THREADS ?= 4
@@ -14,8 +14,9 @@ VIEW_FILES   := .gds .odb .lef .pins .v $(foreach corner,$(VIEW_CORNERS),_$(corn
 
 .PHONY: views views-base views-eco port-timing
 
-# Views of one revision: name, database stem, core clock period. Every corner's model and every
-# mode's constraints are written in a session of their own.
+# Views of one revision: name, database stem, core clock period, and the revision's own
+# constraint files as MODE:FILE. Every corner's model and every mode's constraints are written
+# in a session of their own.
 define revision_views
 $(VIEWS_OUT)/$(1)/edge_smoother.gds: $(2).gds
 	@mkdir -p $$(dir $$@)
@@ -37,8 +38,9 @@ $(VIEWS_OUT)/$(1)/edge_smoother_%.lib: $(VIEWS_OUT)/$(1)/edge_smoother_%.spef vi
 	    (tail -20 $(VIEWS_OUT)/$(1)/timing_model_$$*.log; exit 1)
 
 $(VIEWS_OUT)/$(1)/edge_smoother_%.sdc: $(VIEWS_OUT)/$(1)/edge_smoother_slow.spef views/constraints.tcl constraints/%.sdc \
-        constraints/clocks.sdc constraints/boundary.sdc constraints/crossings.sdc constraints/test_mode.sdc
-	VIEW_DATABASE=$(2).odb VIEW_OUT=$(VIEWS_OUT)/$(1) VIEW_PERIOD=$(3) VIEW_MODE=$$* FLOW_THREADS=$(VIEW_THREADS) \
+        constraints/clocks.sdc constraints/boundary.sdc constraints/crossings.sdc constraints/test_mode.sdc \
+        $(foreach extra,$(4),$(lastword $(subst :, ,$(extra))))
+	VIEW_DATABASE=$(2).odb VIEW_OUT=$(VIEWS_OUT)/$(1) VIEW_PERIOD=$(3) VIEW_MODE=$$* VIEW_EXTRA="$(4)" FLOW_THREADS=$(VIEW_THREADS) \
 	    $(OPENROAD) views/constraints.tcl > $(VIEWS_OUT)/$(1)/constraints_$$*.log 2>&1 || \
 	    (tail -20 $(VIEWS_OUT)/$(1)/constraints_$$*.log; exit 1)
 
@@ -63,14 +65,17 @@ endef
 
 $(eval $(call revision_views,base,$(ECO_BASE),$(CLK_PERIOD)))
 $(eval $(call revision_views,eco,$(ECO_OUT)/$(ECO_LAST),$(ECO_PERIOD)))
+$(eval $(call revision_views,eco130,$(ECO_OUT)/$(ECO130_LAST),$(ECO130_PERIOD),\
+    func:$(ECO130_SDC) shift:constraints/crossings_130.sdc capture:constraints/crossings_130.sdc))
 
-views: views-base views-eco
+views: views-base views-eco views-eco130
 
-# Port figures of both revisions for the chip top's budgets
-PORT_MODELS := $(foreach revision,base eco,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(revision)/edge_smoother_$(corner).lib))
+# Port figures of the three revisions for the chip top's budgets
+PORT_REVISIONS := base eco eco130
+PORT_MODELS := $(foreach revision,$(PORT_REVISIONS),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(revision)/edge_smoother_$(corner).lib))
 
 port-timing: $(PORT_TIMING)
 
 $(PORT_TIMING): $(PORT_MODELS) scripts/port_timing.py
 	$(PYTHON) scripts/port_timing.py --load $(PORT_LOAD) --out $@ \
-	    $(foreach revision,base eco,$(foreach corner,$(VIEW_CORNERS),--model $(revision) $(corner) $(VIEWS_OUT)/$(revision)/edge_smoother_$(corner).lib))
+	    $(foreach revision,$(PORT_REVISIONS),$(foreach corner,$(VIEW_CORNERS),--model $(revision) $(corner) $(VIEWS_OUT)/$(revision)/edge_smoother_$(corner).lib))
