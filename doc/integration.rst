@@ -3,59 +3,115 @@ Integration notes
 
 These notes are for the chip top that places ``edge_smoother``. The block is one hardened
 macro of 2162.88 x 1096.20 um with nine SRAMs inside, supplied on TopMetal1 and clocked by
-``clk`` and ``pclk``. It comes in two revisions with the same outline, pins and abstract:
-the 115 MHz base and the 120 MHz ECO. The ports and registers are described in the
-interface specification, the function and budgets in the specification.
+``clk`` and ``pclk``. It comes in three revisions with the same outline and pins: the
+115 MHz base, the 120 MHz ECO and the 130 MHz ECO. The abstract of the 130 MHz revision
+differs from the other two only in the antenna gate areas of some ``sr_`` pins. The ports
+and registers are described in the interface specification, the function and budgets in
+the specification.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of both revisions from the routed databases, under
-``build/views/base`` (8.695 ns) and ``build/views/eco`` (8.333 ns). Each file is written
-by one tool session, and each corner's model and each mode's constraints by a session of
-their own, because with several corners loaded a model of the fast corner takes the slow
-clock-to-output.
+``make views`` writes the views of the three revisions from their routed databases, under
+``build/views/base`` (8.695 ns), ``build/views/eco`` (8.333 ns) and ``build/views/eco130``
+(7.692 ns). Each file is written by one tool session, and each corner's model and each
+mode's constraints by a session of their own, because with several corners loaded a model
+of the fast corner takes the slow clock-to-output.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file under ``build/views/base`` and ``build/views/eco``
+     - file in each revision's directory
      - between the revisions
    * - layout
      - ``edge_smoother.gds``
-     - differs by the ECO's cells and wires
+     - differs by each ECO round's cells and wires
    * - routed database
      - ``edge_smoother.odb``
-     - differs by the ECO's cells and wires
+     - differs by each ECO round's cells and wires
    * - abstract
      - ``edge_smoother.lef``
-     - identical, and equal to the committed ``views/edge_smoother.lef``
+     - identical for base and 120 MHz, and equal to the committed ``views/edge_smoother.lef``.
+       The 130 MHz abstract differs only in the antenna gate area of 35 ``sr_`` pins, and
+       equals the committed ``views/edge_smoother_130.lef``.
    * - pin order
      - ``edge_smoother.pins``
-     - identical, and equal to the committed ``views/edge_smoother.pins``
+     - identical for all three, and equal to the committed ``views/edge_smoother.pins``
    * - netlist
      - ``edge_smoother.v``
-     - differs by the ECO's cells
+     - differs by each ECO round's cells
    * - timing models
      - ``edge_smoother_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - differ in the arcs that the ECO touched and in the clock period
+     - base and 120 MHz differ by at most 0.11 ps, on some ``sr_``, ``vm_`` and
+       ``bist_rdata`` arcs. The 130 MHz models differ from the 120 MHz ones only in the arcs
+       of the ``sr_`` inputs.
    * - parasitics
      - ``edge_smoother_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - differ on the ECO's nets
+     - differ on the nets that each round routed again and in the coupling of their neighbours
    * - constraints
      - ``edge_smoother_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
-     - shift and capture identical, func differs in the ``clk`` period
+     - ``func`` differs in the ``clk`` period. In the 130 MHz revision it also bounds both
+       crossings and the release of ``rst_n`` and ``presetn`` at 7.692 ns instead of 8.0 ns.
+       ``shift`` and ``capture`` are identical for base and 120 MHz, and the 130 MHz ones
+       differ from them only in the two crossing bounds.
 
-The ECO revision is the base with one hold buffer added (``hold8920``, on the write data of
-line buffer 0) and its two nets routed again. Sign-off's ``frozen`` check counts five nets
-rerouted, because three clock nets next to the buffer lost the TAPER marks of their pin
-ends while keeping their shapes. No cell was resized or moved.
+We made these comparisons on the development views of the 130 MHz round
+(``build/views-130dev``), with ``diff`` between the revisions and against the committed
+abstracts and pin order.
 
 The models are written without a driving cell on the inputs, so the top's own drivers
 apply to their arcs. The SPEF is the kit's nominal extraction with the capacitance scaled by
 1.12 at slow and 0.88 at fast. The constraints are resolved against the built tree (port
 budgets count from the registers' mean clock arrival), and scan is held off in ``func``.
+
+The 120 MHz revision is the base with one hold buffer added (``hold8920``, on the write data
+of line buffer 0) and its two nets routed again. Sign-off's ``frozen`` check counts five
+nets rerouted, because three clock nets next to the buffer lost the TAPER marks of their pin
+ends while keeping their shapes. No cell was resized or moved.
+
+The 130 MHz revision is a second ECO round on the first. Timed at 7.692 ns in the
+development run, the first round failed setup at 25 endpoints of the strip input at the slow
+corner, the worst from ``sr_valid`` to the read address. The round removes the 37 delay
+gates (``sg13g2_dlygate4sd3_1``) that the base's hold repair had put at the pins of
+``sr_valid`` and ``sr_data[35:0]``, sizes the 12 long trunk repeaters of ``sr_valid``,
+``sr_sol`` and ``sr_sos`` to ``sg13g2_buf_8`` (the input buffers ``input4887`` and
+``input4888`` among them) and resizes one more repeater (``wire8608``) in setup repair. It
+then puts 8 delay gates back where hold needs them: at the pins of ``sr_data[0]``, ``[1]``,
+``[4]`` and ``[5]``, and behind the input buffers of ``sr_data[2]``, ``[3]``, ``[6]`` and
+``[8]``. Against the base, 59 standard cells changed over both rounds (0.25% of 23,216).
+Cells that neither round changed kept their places, and legalization shifted four of the
+resized repeaters by 1.44 to 4.32 um. Pins, macros, the power grid and the clock tree are
+those of the base.
+
+Most ``sr_`` pins now reach an input buffer instead of a delay gate, and ``sr_sol`` and
+``sr_sos`` reach a larger one, so 35 pins of the 130 MHz abstract carry a different antenna
+gate area. Every other line of the two abstracts is the same.
+
+.. list-table:: ANTENNAGATEAREA of the ``sr_`` pins on Metal3, in um2
+   :header-rows: 1
+
+   * - pins
+     - first cell at the pin, 130 MHz
+     - base and 120 MHz
+     - 130 MHz
+   * - ``sr_valid``, ``sr_data[35:6]``, ``sr_data[3:2]`` (33)
+     - ``sg13g2_buf_1``
+     - 0.1092
+     - 0.1807
+   * - ``sr_sol``, ``sr_sos``
+     - ``sg13g2_buf_8``
+     - 0.1807
+     - 0.7254
+   * - ``sr_data[5:4]``, ``sr_data[1:0]``
+     - ``sg13g2_dlygate4sd3_1`` of round 2
+     - 0.1092
+     - 0.1092
+
+At the ports the round shows as a shorter setup and a longer hold requirement on the
+``sr_`` inputs. In the development views the worst ``sr_`` setup at the slow corner falls
+from 2.432 to 1.532 ns and the worst hold at the fast corner rises from 0.338 to 0.562 ns
+(see Port timing). All other port figures are those of the 120 MHz revision.
 
 Outline and pins
 ----------------
@@ -116,11 +172,11 @@ TopVia2 cuts at each crossing. Wide TopMetal2 lines that run side by side for mo
 Of the specification's 3% IR limit (36 mV at 1.2 V) the block takes 1% (12 mV) and leaves
 2% to the top's grid, TopVia2 and the package. Sign-off feeds the block at exactly those
 crossings (``signoff/power_feed.toml``, 200 um pitch). In the release run the block's worst
-static drop was 0.97 mV (0.081%) on the base and 1.01 mV (0.084%) on the ECO revision, at
-about 33 mW on the bench's workload. The worst current density was 18% of the kit's limit,
-on a Metal1 rail, and under 1.5% on every other layer. Fed only at the strap ends the drop
-is about twice as high, and from the south ends alone about four times, both still within
-the block's share.
+static drop was 0.97 mV (0.081%) on the base and 1.01 mV (0.084%) on the 120 MHz revision,
+at about 33 mW on the bench's workload. The worst current density was 18% of the kit's
+limit, on a Metal1 rail, and under 1.5% on every other layer. Fed only at the strap ends
+the drop is about twice as high, and from the south ends alone about four times, both
+still within the block's share. These notes give no drop for the 130 MHz revision.
 
 The block has no decap cells.
 
@@ -152,7 +208,7 @@ The block balances its own trees, and the Liberty models carry the insertion del
 port budgets of the specification count from the mean clock arrival at the block's
 registers.
 
-.. list-table:: Clock arrivals from the pin, in ns, both revisions
+.. list-table:: Clock arrivals from the pin, in ns, all three revisions
    :header-rows: 1
 
    * - clock
@@ -207,8 +263,11 @@ registers.
 
 Sign-off's mean is the clock arrival that it reports and counts the port budgets from. The
 register figures come from the flow's clock report on its own extraction (3,182 registers
-on ``clk``, 78 on ``pclk``). The ECO added no clock cell, so both revisions share these
-figures to the picosecond.
+on ``clk``, 78 on ``pclk``). Neither ECO round adds, removes or resizes a clock-tree cell,
+and no cell that they change drives a clock pin, so the three revisions share these
+figures. For the 130 MHz revision we compared the clock-tree arcs of ``clk`` and ``pclk``
+(minimum and maximum insertion delay, pin capacitance) in the Liberty models of the
+development views, and they are identical in all three revisions at every corner.
 
 .. list-table:: Port budgets against the mean arrival
    :header-rows: 1
@@ -239,7 +298,7 @@ Resets
      - minimum low time
      - with
    * - ``rst_n``
-     - 5 ``pclk`` periods and 5 ``clk`` periods (100 ns at 50 and 115 MHz)
+     - 5 ``pclk`` periods and 5 ``clk`` periods (100 ns, set by ``pclk`` at 50 MHz)
      - both clocks running
    * - ``presetn``
      - 5 ``pclk`` periods and 5 ``clk`` periods (100 ns)
@@ -275,7 +334,7 @@ Scan and BIST
    * - functional
      - 0
      - 0
-     - ``clk`` 115 or 120 MHz, ``pclk`` 50 MHz
+     - ``clk`` 115, 120 or 130 MHz, ``pclk`` 50 MHz
      - normal operation and BIST
    * - shift
      - 1
@@ -304,5 +363,8 @@ Scan and BIST
 In both test modes the reset ports reach the flops directly. BIST gives direct access to
 all nine macros through the ``bist_`` ports in functional mode, with a read latency of three
 ``clk`` cycles. The interface specification gives the sequence.
+
+The port timing tables below were written from the development views of the 130 MHz round
+(``build/views-130dev``), not from a release run.
 
 .. include:: port_timing.rst

@@ -48,7 +48,21 @@ foreach sdc $::env(ECO_SDC_EXTRA) {
     read_sdc $sdc
 }
 
-# Worst slack per corner, and the failing setup endpoints by the class of their worst path
+# Worst slack per corner, and setup at the slow corner by class of path: the failing endpoints
+# and the worst path of each class, with the two internal paths of least margin
+proc worst_path {args} {
+    set worst ""
+    foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 1 {*}$args] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
+    if {$worst eq ""} {
+        return "none"
+    }
+    return [format "%.4f ns, %s to %s" [get_property $worst slack] \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+}
 proc report_slack {stage} {
     foreach corner $::corners {
         set scene [sta::find_scene $corner]
@@ -56,35 +70,28 @@ proc report_slack {stage} {
             [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
             [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
     }
-    set classes [dict create]
-    foreach path [find_timing_paths -corner slow -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
-        set start [get_full_name [get_property $path startpoint]]
-        set end [get_full_name [get_property $path endpoint]]
-        set slack [get_property $path slack]
-        if {[string match sr_* $start]} {
-            set class strip_input
-        } elseif {[sta::is_top_level_port [get_property $path startpoint]]} {
-            set class other_input
-        } elseif {[sta::is_top_level_port [get_property $path endpoint]]} {
-            set class output
-        } else {
-            set class register
+    set strip_inputs [get_ports sr_*]
+    set other_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![string match sr_* [get_full_name $port]]} {
+            lappend other_inputs $port
         }
-        dict lappend classes $class [list $slack $start $end]
     }
-    foreach class {strip_input other_input register output} {
-        if {![dict exists $classes $class]} {
-            puts [format "%s %s class %s: 0 failing endpoints" $::round $stage $class]
-            continue
-        }
-        set paths [lsort -real -index 0 [dict get $classes $class]]
+    set classes [dict create \
+        strip_input [list -from $strip_inputs] \
+        other_input [list -from $other_inputs] \
+        register [list -from [all_registers] -to [all_registers]] \
+        output [list -to [all_outputs]] \
+        line_data1 [list -to [get_pins -quiet {u_line_buffers.line_data1*/D}]] \
+        vm_data [list -to [get_pins -quiet {u_pulse_stage.vm_data*/D}]]]
+    dict for {class options} $classes {
+        set failing [find_timing_paths -corner slow -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1 {*}$options]
         set total 0.0
-        foreach path $paths {
-            set total [expr {$total + [lindex $path 0]}]
+        foreach path $failing {
+            set total [expr {$total + [get_property $path slack]}]
         }
-        lassign [lindex $paths 0] worst start end
-        puts [format "%s %s class %s: %d failing endpoints, wns %.4f ns, tns %.3f ns, worst %s to %s" $::round $stage $class \
-            [llength $paths] $worst $total $start $end]
+        puts [format "%s %s class %s: %d failing endpoints, tns %.3f ns, worst %s" $::round $stage $class \
+            [llength $failing] $total [worst_path {*}$options]]
     }
 }
 report_slack start

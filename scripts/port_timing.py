@@ -14,6 +14,14 @@ GROUPS = [
     ("bist_", "input", "clk"),
     ("bist_", "output", "clk"),
 ]
+
+# Core clock of each revision, for its heading
+CLOCKS = {
+    "base": "115 MHz (8.695 ns)",
+    "eco": "120 MHz (8.333 ns)",
+    "eco130": "130 MHz (7.692 ns)",
+}
+
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[(){};:,]|[^\s(){};:,"]+')
 
 
@@ -224,7 +232,7 @@ def main():
     untimed = set()
     for revision, corners in revisions.items():
         names = list(corners)
-        title = f"Revision {revision}"
+        title = f"Revision {revision}, {CLOCKS[revision]}" if revision in CLOCKS else f"Revision {revision}"
         lines += ["", title, "~" * len(title), "", ".. list-table::", "   :header-rows: 1", ""]
         lines += ["   * - ports", "     - figure"] + [f"     - {corner}" for corner in names]
         for prefix, direction, clock in GROUPS:
