@@ -58,7 +58,8 @@ of the fast corner takes the slow clock-to-output.
 
 We made these comparisons on the development views of the 130 MHz round
 (``build/views-130dev``), with ``diff`` between the revisions and against the committed
-abstracts and pin order.
+abstracts and pin order. The release 1.1 run rebuilt the same databases byte for byte, and
+its port timing table is identical to the one below.
 
 The models are written without a driving cell on the inputs, so the top's own drivers
 apply to their arcs. The SPEF is the kit's nominal extraction with the capacitance scaled by
@@ -70,8 +71,8 @@ of line buffer 0) and its two nets routed again. Sign-off's ``frozen`` check cou
 nets rerouted, because three clock nets next to the buffer lost the TAPER marks of their pin
 ends while keeping their shapes. No cell was resized or moved.
 
-The 130 MHz revision is a second ECO round on the first. Timed at 7.692 ns in the
-development run, the first round failed setup at 25 endpoints of the strip input at the slow
+The 130 MHz revision is a second ECO round on the first. Timed at 7.692 ns, the first
+round failed setup at 25 endpoints of the strip input at the slow
 corner, the worst from ``sr_valid`` to the read address. The round removes the 37 delay
 gates (``sg13g2_dlygate4sd3_1``) that the base's hold repair had put at the pins of
 ``sr_valid`` and ``sr_data[35:0]``, sizes the 12 long trunk repeaters of ``sr_valid``,
@@ -173,10 +174,11 @@ Of the specification's 3% IR limit (36 mV at 1.2 V) the block takes 1% (12 mV) a
 2% to the top's grid, TopVia2 and the package. Sign-off feeds the block at exactly those
 crossings (``signoff/power_feed.toml``, 200 um pitch). In the release run the block's worst
 static drop was 0.97 mV (0.081%) on the base and 1.01 mV (0.084%) on the 120 MHz revision,
-at about 33 mW on the bench's workload. The worst current density was 18% of the kit's
-limit, on a Metal1 rail, and under 1.5% on every other layer. Fed only at the strap ends
-the drop is about twice as high, and from the south ends alone about four times, both
-still within the block's share. These notes give no drop for the 130 MHz revision.
+at about 33 mW on the bench's workload, and 1.08 mV (0.090%) on the 130 MHz revision at
+37.9 mW. The worst current density was 19.3% of the kit's limit, on a Metal1 rail of the
+130 MHz revision, and under 1.6% on every other layer. Fed only at the strap ends the drop
+is about twice as high, and from the south ends alone about four times, both still within
+the block's share.
 
 The block has no decap cells.
 
@@ -365,6 +367,6 @@ all nine macros through the ``bist_`` ports in functional mode, with a read late
 ``clk`` cycles. The interface specification gives the sequence.
 
 The port timing tables below were written from the development views of the 130 MHz round
-(``build/views-130dev``), not from a release run.
+(``build/views-130dev``). The release 1.1 run's ``make port-timing`` wrote the same file.
 
 .. include:: port_timing.rst

@@ -203,7 +203,7 @@ Scale select: if s3 >= s5 the 3x3 scale is used, else the 5x5 scale. The selecte
 components are gx and gy, and the engine's strength is ``s >> 3`` of the selected s
 (0..255, 8 bits).
 
-Direction, from ax = |gx| and ay = |gy| of the selected scale (tan 22.5 degrees is taken as
+Direction, from ``ax = |gx|`` and ``ay = |gy|`` of the selected scale (tan 22.5 degrees is taken as
 13/32):
 
 .. list-table::
@@ -743,9 +743,11 @@ at the slow corner) and then eight gates of the control logic (about 1.9 ns) wit
 3.74 ns that the 3.7 ns input budget leaves at 130 MHz. On the released 120 MHz database,
 timed at 7.692 ns on sign-off's parasitics, this class failed by 0.565 ns over 25 endpoints
 (TNS -8.57 ns), while register-to-register paths and outputs met. The ECO's second round
-recovers it by taking out the hold gates that placement had put on the shared input nets,
-sizing the control inputs' repeaters and resizing the logic behind them
-(``runs/eco-130.rst`` gives the figures).
+recovers it by taking out the hold gates that placement had put on the shared input nets
+(0.59 ns each at the slow corner) and by sizing the repeaters of the control inputs. The
+strip input then has 0.43 ns at 130 MHz, and the worst path of the revision is the
+line-buffer read into ``line_data1`` with 0.17 ns (``runs/eco-130.rst`` gives the figures).
+The control logic itself is unchanged.
 
 An RTL revision would register the ``sr_`` inputs at the west edge, in a flop stage placed
 beside the pins. The port budget would then cover only the pin-to-flop wire, while the
@@ -763,8 +765,9 @@ routed. Across all rounds at most 4% of the standard-cell instances change. Each
 proved equivalent to the frozen RTL and signed off at 8.333 ns with every other limit
 unchanged.
 
-The 130 MHz speed grade is a further round of the same kind on the routed 120 MHz round,
-signed off at 7.692 ns. The 4% allowance counts the changes of both rounds against the
+The 130 MHz speed grade is a further round on the routed 120 MHz round, signed off at
+7.692 ns. Besides resizing and buffering, it removes delay gates that an earlier hold repair
+left on shared input nets. The 4% allowance counts the changes of both rounds against the
 base, and the frozen check still compares against the base.
 
 Verification figures

@@ -20,3 +20,8 @@ eco-round1-rebuilt-base,27d8f6d,ECO round 1 (routed),0.077,0.000,0.041,,0,434792
 eco-round1-spef-first,e701f4f,ECO round 1 (routed),0.077,0.000,0.041,,0,434792,"parasitics read before constraints: round within 4 ps of sign-off at every corner; same DEF as before"
 release-1.0,e701f4f,sign-off,0.439,0.000,0.011,0,0,434776,"make signoff from a clean clone with --record: base SIGNOFF PASS (29), ECO SIGNOFF PASS (31, setup 0.077, hold 0.041 ns at 8.333); --release PASS on both (30, 32); own checks pass; 64 min + 9 min"
 ci-fresh-clone-release,b9c2723,placement,,,,,,,".ci/run in a fresh clone with empty HOME: exit 0 in 398 s; check_floorplan 356 passed including the pin field"
+eco130-start,25e27ce,sign-off (slack only),-0.564,-8.546,0.069,,,,"released round 1 timed at 7.692 ns by the 130 MHz configuration: 25 of 7282 endpoints fail, all sr_ inputs into u_strip_input; round 2's start reads -0.5653 on the same parasitics"
+eco130-dev1,25e27ce,ECO round 2 (routed),0.064,0.000,0.041,,0,434326,"earlier state of round 2: 37 sr_ delay gates out, no trunk sizing, setup margin 0.15: estimate 0.225 vs extraction 0.063 ns; 48 cells changed; all checks but record pass"
+eco130-dev2,25e27ce,ECO round 2 (routed),0.166,0.000,0.041,,0,434458,"gates out, 12 trunk repeaters to buf_8, setup margin 0.25: 59 cells changed (0.25%), frozen counts 108 nets rerouted; all checks but record pass; own checks pass; rerun at 0da79f9 byte-identical"
+ci-fresh-clone-1.1,0da79f9,placement,,,,,,,".ci/run in a fresh clone with empty HOME: exit 0 in 6 min 3 s"
+release-1.1,0da79f9,sign-off,0.166,0.000,0.041,0,0,434458,"make signoff from a clean clone with --record: base PASS (29), 120 MHz PASS (31), 130 MHz PASS (31, setup 0.166, hold 0.041 ns at 7.692); --release PASS on all three (30, 32, 32); own checks pass; rounds byte-identical to the working runs; 68 min + 9 min"

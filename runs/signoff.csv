@@ -16,6 +16,23 @@ edge_smoother,setup_slack_ns,0.438767
 edge_smoother,synth_cells,16907
 edge_smoother,timed_endpoints,31775
 edge_smoother,wire_length_um,1.42097e+06
+edge_smoother_130,bench_latency_cycles,10
+edge_smoother_130,bench_pixel_rate_permille,992
+edge_smoother_130,bench_workload_end_ns,503162
+edge_smoother_130,bench_workload_start_ns,345474
+edge_smoother_130,cell_area_um2,434458
+edge_smoother_130,core_area_um2,2.2728e+06
+edge_smoother_130,die_area_um2,2.37095e+06
+edge_smoother_130,excepted_endpoints,648
+edge_smoother_130,exceptions,13
+edge_smoother_130,hold_slack_ns,0.040982
+edge_smoother_130,max_delays_ns,7.692
+edge_smoother_130,period_ns,7.692
+edge_smoother_130,power_mw,37.8694
+edge_smoother_130,setup_slack_ns,0.166148
+edge_smoother_130,synth_cells,16907
+edge_smoother_130,timed_endpoints,31775
+edge_smoother_130,wire_length_um,1.42088e+06
 edge_smoother_eco,bench_latency_cycles,10
 edge_smoother_eco,bench_pixel_rate_permille,992
 edge_smoother_eco,bench_workload_end_ns,582704

@@ -12,40 +12,49 @@ SRAM BIST.
 
 ![Routed layout](runs/layout_final.png)
 
-**Release 1.0** is commit e701f4f. Built by `make signoff` from a clean checkout of that
-commit, the 115 MHz base and the 120 MHz ECO revision both give **SIGNOFF PASS** from the
-installed `signoff` command, and `signoff run --release` passes on both. The project's own
-checks pass on both databases. The figures below come from that run
-(`runs/release-1.0.rst`), and `runs/signoff.csv` was recorded by it.
+**Release 1.1** is commit 0da79f9. Built by `make signoff` from a clean checkout of that
+commit, the 115 MHz base, the 120 MHz ECO revision and the 130 MHz ECO revision all give
+**SIGNOFF PASS** from the installed `signoff` command, and `signoff run --release` passes on
+all three. The project's own checks pass on the three databases. The figures below come
+from that run (`runs/release-1.1.rst`), and `runs/signoff.csv` was recorded by it. Release
+1.0 (commit e701f4f, two revisions) is described in `runs/release-1.0.rst`.
 
 ## Targets and results
 
-| target | specification | base, 115 MHz | ECO, 120 MHz |
-|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (29 checks), release PASS (30) | PASS (31 checks), release PASS (32) |
-| core clock period | 8.695 ns, 8.333 ns | 8.695 ns | 8.333 ns |
-| setup slack, func, slow / typ / fast | >= 0 | 0.439 / 2.109 / 3.047 ns | 0.077 / 1.747 / 2.685 ns |
-| hold slack, worst of func, shift, capture, slow / typ / fast | >= 0 | 0.029 / 0.027 / 0.011 ns | 0.241 / 0.114 / 0.041 ns |
-| shift and capture setup, slow | >= 0 | 6.846 ns | 6.846 ns |
-| APB clock | 50 MHz, asynchronous | met (in the func slack above) | met |
-| throughput in a strip | >= 990 per 1000 cycles | 992 | 992 |
-| latency | <= 12 cycles | 10 in every bench run | 10 |
-| standard cells changed by the ECO | <= 4% | | 1 hold buffer added (0.00%), 5 nets rerouted |
-| port registers against the mean clock arrival | 300 ps | 0.271 ns (sign-off), 0.192 ns worst (own check, slow) | 0.271 ns |
-| static IR drop, fed from TopMetal2 every 200 um | 3% (block's share 1%) | 0.081% (0.97 mV) | 0.084% (1.01 mV) |
-| worst supply current density | kit's limits | 17.0% of the limit (Metal1), other layers under 1.5% | 17.8% (Metal1) |
-| power on the workload | about 110 mW estimated | 32.5 mW (SRAMs 16.2, clock 9.9) | 33.2 mW |
-| outline | at most 2,371,000 um2, fixed at RTL freeze | die 2162.88 x 1096.20 um (2,370,949 um2), 57.5% routed | same |
-| south pin field | spread, grouped, clocks clear | x = 1452.96 to 1607.04 um, 0.48 or 0.96 um steps, clocks 2.88 um clear | same |
-| routing | Metal1 to Metal5, no TopMetal2 | 0 overflow, 0 router markers, 0 TopMetal2 shapes | same |
-| DRC, LVS, antennas | clean, no waiver | 0 markers, clean, clean | 0 markers, clean, clean |
-| logic cells | about 17,000 after trial synthesis (ceiling 34,000) | 16,328 at GRAD_PLANES = 4 | same logic |
-| coverage, mutants | 90% lines and branches; mutant bars | 100% lines and branches; 93.3% of mutants caught | same |
+| target | specification | base, 115 MHz | ECO, 120 MHz | ECO, 130 MHz |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS (29 checks), release PASS (30) | PASS (31 checks), release PASS (32) | PASS (31 checks), release PASS (32) |
+| core clock period | 8.695, 8.333, 7.692 ns | 8.695 ns | 8.333 ns | 7.692 ns |
+| setup slack, func, slow / typ / fast | >= 0 | 0.439 / 2.109 / 3.047 ns | 0.077 / 1.747 / 2.685 ns | 0.166 / 1.705 / 2.430 ns |
+| hold slack, worst of func, shift, capture, slow / typ / fast | >= 0 (ECO: 30 ps target) | 0.029 / 0.027 / 0.011 ns | 0.241 / 0.114 / 0.041 ns | 0.241 / 0.114 / 0.041 ns |
+| shift and capture setup, slow | >= 0 | 6.846 ns | 6.846 ns | 6.538 ns (crossing bound 7.692 ns) |
+| APB clock | 50 MHz, asynchronous | met (in the func slack above) | met | met |
+| throughput in a strip | >= 990 per 1000 cycles | 992 | 992 | 992 |
+| latency | <= 12 cycles | 10 in every bench run | 10 | 10 |
+| standard cells changed since the base | <= 4% | | 1 hold buffer added (0.00%), 5 nets rerouted | 59 (0.25%): 37 removed, 9 added, 13 resized; 108 nets rerouted |
+| port registers against the mean clock arrival | 300 ps | 0.271 ns (sign-off), 0.192 ns worst (own check, slow) | 0.271 ns | 0.271 ns |
+| static IR drop, fed from TopMetal2 every 200 um | 3% (block's share 1%) | 0.081% (0.97 mV) | 0.084% (1.01 mV) | 0.090% (1.08 mV) |
+| worst supply current density | kit's limits | 17.0% of the limit (Metal1), other layers under 1.5% | 17.8% (Metal1) | 19.3% (Metal1) |
+| power on the workload | about 110 mW estimated | 32.5 mW (SRAMs 16.2, clock 9.9) | 33.2 mW | 37.9 mW |
+| outline | at most 2,371,000 um2, fixed at RTL freeze | die 2162.88 x 1096.20 um (2,370,949 um2), 57.5% routed | same | same |
+| south pin field | spread, grouped, clocks clear | x = 1452.96 to 1607.04 um, 0.48 or 0.96 um steps, clocks 2.88 um clear | same | same |
+| routing | Metal1 to Metal5, no TopMetal2 | 0 overflow, 0 router markers, 0 TopMetal2 shapes | same | same |
+| DRC, LVS, antennas | clean, no waiver | 0 markers, clean, clean | 0 markers, clean, clean | 0 markers, clean, clean |
+| logic cells | about 17,000 after trial synthesis (ceiling 34,000) | 16,328 at GRAD_PLANES = 4 | same logic | same logic |
+| coverage, mutants | 90% lines and branches; mutant bars | 100% lines and branches; 93.3% of mutants caught | same | same |
 
 The requirements' 31,000 cells was an estimate made before trial synthesis. The
 specification's ceiling is now twice the 16,907 cells of trial synthesis (34,000), and the
-outline is the one fixed at RTL freeze. Run time of the release: 64 minutes for
-`make signoff` on 8 threads, then 9 minutes for the two release runs side by side.
+outline is the one fixed at RTL freeze. Run time of the release: 68 minutes for `make signoff`
+on 8 threads (ECO rounds on 4), then 9 minutes for the three release runs side by side.
+
+The 130 MHz revision is a second ECO round on the routed 120 MHz round (`runs/eco-130.rst`).
+At 7.692 ns the released 120 MHz database failed setup only on the strip-reader inputs
+(-0.565 ns over 25 endpoints). The round takes out the 37 delay gates that sat on the shared
+`sr_` input nets, sizes the long repeaters of `sr_valid`, `sr_sol` and `sr_sos`, lets setup
+repair resize one cell, and puts 8 delay gates back on the `sr_data` branches that need them
+for the 30 ps hold target. The worst setup path is then the line-buffer read into
+`line_data1` (0.166 ns), and the strip-reader inputs have 0.43 ns.
 
 ## Status
 
@@ -56,24 +65,33 @@ Closed: specification, interface and review table; reference model and cases; RT
 testbench with coverage and mutants; constraints by mode; synthesis, scan, floorplan with
 the south pin field (`runs/pin-field.rst`), power grid and its feed
 (`runs/power-grid.rst`), placement, clock trees, routing, GDS; the 120 MHz ECO round on
-sign-off's parasitics (`runs/eco-round1.rst`); hand-off views with the full-footprint
-abstract and pin antenna areas (`runs/hand-off-views.rst`); integration notes; release 1.0.
+sign-off's parasitics (`runs/eco-round1.rst`); the 130 MHz ECO round with setup repair run
+to a passing end (`runs/eco-130.rst`); hand-off views of the three revisions
+(`doc/integration.rst`), with the full-footprint abstract and pin antenna areas
+(`runs/hand-off-views.rst`); the placement picture by unit (`runs/layout_units.png`, in
+the specification's floorplan section); releases 1.0 and 1.1.
 
 Open and known weaknesses:
 
 - **Size.** The complete function synthesizes to 16,328 logic cells at the largest
   GRAD_PLANES. No logic is added to reach a size.
 - **Hold margin of the base** is 11 ps at the fast corner, on one path into line buffer 0.
-  The ECO revision repairs it to 69 ps in functional mode, and its worst hold is 41 ps
-  (`rst_n` into its synchronizer, in the test modes).
-- **ECO repair of setup** has run only as a trial at 7.9 ns, which stopped at -0.008 ns
-  with RSZ-0074 past one net (`runs/eco-round1.rst`). The 120 MHz round needs hold repair
-  alone.
-- **Taper marks.** Three clock nets next to the ECO's buffer lose the TAPER marks of their
-  pin ends in the round. Their shapes are unchanged, and sign-off counts them as rerouted.
+  The ECO revisions repair it, to 69 ps (120 MHz) and 53 ps (130 MHz) in functional mode,
+  and their worst hold is 41 ps (`rst_n` into its synchronizer, in the test modes).
+- **Strip-reader input.** The `sr_` control inputs cross about 1 mm of buffered wire and
+  eight gates of control logic within the 3.7 ns input budget, which is what failed at
+  130 MHz before the second round. An ECO cannot move the control registers, so a faster
+  grade needs the `sr_` inputs registered at the west edge in the RTL (specification,
+  timing budgets). At 130 MHz the line-buffer read has 0.166 ns, most of the period going
+  to the SRAM's own 6.96 ns clock-to-output at the slow corner.
+- **Round scripts repeat each other.** `eco/round2.tcl` repeats the legalize, route and
+  clock-wiring steps of `eco/round1.tcl` rather than sharing them, so that round 1 stays
+  the script that was released.
+- **Taper marks.** Three clock nets next to round 1's buffer lose the TAPER marks of their
+  pin ends in that round. Their shapes are unchanged, and sign-off counts them as rerouted.
 - **A round that changes nothing** writes a database identical to the base, which
-  sign-off's `frozen` check refuses ("frozen.start is the final layout itself"). The
-  current round changes a cell, so the case does not arise in this release.
+  sign-off's `frozen` check refuses ("frozen.start is the final layout itself"). Both
+  rounds change cells, so the case does not arise in this release.
 - **Not reachable at the ports:** a configuration write refused because the path is
   still busy after a disable, and the mutant survivors listed in `runs/mutant-survivors.rst`.
 - **Random start in RTL simulation.** Clock-gated banks keep their start value when
@@ -96,17 +114,18 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's unit tests and the case-file check, sign-off's lock, design,
 bench, coverage and mutant checks on the RTL, the flow through global placement
 with its gates (flow checks, floorplan and scan check, `signoff run --early`), the
-scan shift on the placed netlist and the four-state runs. It took 7 minutes in a fresh
-clone with an empty HOME (commit b9c2723, exit 0).
+scan shift on the placed netlist and the four-state runs. It took 6 minutes in a fresh
+clone with an empty HOME (commit 0da79f9, exit 0).
 
 `make signoff` rebuilds everything from a clean checkout: the base to GDS and its
 sign-off, the own checks (scan shift, four-state runs, port skew, TopMetal2 spacing, and
-the supply current density as a measurement), the ECO round and its sign-off, the
-hand-off views of both revisions (`build/views/base`, `build/views/eco`: GDS, database,
-abstract LEF, pin order, netlist, Liberty and SPEF per corner, SDC per mode), the port
-timing table, and the own checks on the ECO database. `make signoff SIGNOFF_FLAGS=--record`
-renews `runs/signoff.csv`. Stage targets: `make synth`, `place`, `cts`, `route`, `final`,
-`gds`, `eco`, `views`, `port-timing`.
+the supply current density as a measurement), ECO round 1 and its 120 MHz sign-off, ECO
+round 2 on round 1 and its 130 MHz sign-off, the hand-off views of the three revisions
+(`build/views/base`, `build/views/eco`, `build/views/eco130`: GDS, database, abstract LEF,
+pin order, netlist, Liberty and SPEF per corner, SDC per mode), the port timing table, and
+the own checks on both ECO databases. `make signoff SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`. Stage targets: `make synth`, `place`, `cts`, `route`, `final`, `gds`,
+`eco`, `eco130`, `views`, `port-timing`, `placement-picture`.
 
 `build/` holds every result and is not committed.
 
@@ -116,8 +135,9 @@ renews `runs/signoff.csv`. Stage targets: `make synth`, `place`, `cts`, `route`,
 - `doc/interface.rst`: ports, registers, access outcomes, resets, BIST.
 - `doc/design_review.rst`: review findings and the runs that cover them.
 - `doc/integration.rst`: hand-off views, pins, supply feed, clocks, resets, software
-  sequence, test, and the port timing of both revisions (`doc/port_timing.rst`, generated
-  by `make port-timing` from the built Liberty models).
-- `views/edge_smoother.lef`, `views/edge_smoother.pins`: abstract and pin order for
-  the chip top, held equal to the built ones by the ECO sign-off.
+  sequence, test, and the port timing of the three revisions (`doc/port_timing.rst`,
+  generated by `make port-timing` from the built Liberty models).
+- `views/edge_smoother.lef`, `views/edge_smoother_130.lef`, `views/edge_smoother.pins`:
+  abstracts and pin order for the chip top, held equal to the built ones by the ECO
+  sign-offs. The 130 MHz abstract differs only in the antenna gate areas of 35 `sr_` pins.
 - `runs/`: the run table and a record of each run that decided something.
