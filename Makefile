@@ -6,15 +6,42 @@ CLK_PERIOD       ?= 8.695
 ECO_PERIOD       ?= 8.333
 CORE_UTILIZATION ?= 0.53
 FLOW_THREADS     ?= 8
-FLOW_OUT         ?= build/flow
 PYTHON           ?= python3
 
-RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-MACROS    := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+# Level built: the base, or the single-port derivative with LEVEL=single_port (make sp-TARGET).
+# The ECO rounds always start from the base's folder.
+LEVEL    ?= base
+BASE_OUT := build/flow
+ifeq ($(LEVEL),single_port)
+DESIGN_FILE      := designs/edge_smoother_single_port.json
+FLOW_OUT         := build/flow-sp
+FLOORPLAN_SCRIPT := flow/floorplan_single_port.tcl
+SIGNOFF_CONFIG   := signoff/edge_smoother_single_port.toml
+EARLY_OUT        := build/signoff-sp-early
+PICTURES         := runs/single_port_layout
+SRAM_CLOCK_PINS  := 18
+FUNCTION_OUT     := build/signoff-sp-function
+CHECKS_OUT       ?= build/checks-sp
+IR_FOLDER        ?= build/signoff-sp/ir
+else ifeq ($(LEVEL),base)
+DESIGN_FILE      := design.json
+FLOW_OUT         ?= $(BASE_OUT)
+FLOORPLAN_SCRIPT := flow/floorplan.tcl
+SIGNOFF_CONFIG   := signoff/edge_smoother.toml
+EARLY_OUT        := build/signoff-early
+PICTURES         := runs/layout
+SRAM_CLOCK_PINS  := 28
+FUNCTION_OUT     := build/signoff-function
+else
+$(error unknown LEVEL $(LEVEL): base or single_port)
+endif
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+MACROS    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["macros"]))')
 
 PLACE_DENSITY ?= 0.60
 
-export TOP GRAD_PLANES CORE_UTILIZATION PLACE_DENSITY FLOW_THREADS FLOW_OUT MACROS
+export TOP GRAD_PLANES DESIGN_FILE SRAM_CLOCK_PINS CORE_UTILIZATION PLACE_DENSITY FLOW_THREADS FLOW_OUT MACROS
 export FLOW_DIR := flow
 export SDC_FUNC := constraints/func.sdc
 export TMPDIR   := /tmp
@@ -56,9 +83,9 @@ place: $(FLOW_OUT)/4_place.odb
 
 FLOW_COMMON := $(call stamp,flow/setup.tcl constraints/func.sdc constraints/clocks.sdc constraints/boundary.sdc constraints/crossings.sdc)
 
-$(FLOW_OUT)/2_floorplan.odb: $(call stamp,$(FLOW_OUT)/synth.v flow/floorplan.tcl) $(FLOW_COMMON) $(STAMPS)/settings.sha
+$(FLOW_OUT)/2_floorplan.odb: $(call stamp,$(FLOW_OUT)/synth.v $(FLOORPLAN_SCRIPT) flow/floorplan_outline.tcl flow/floorplan_pins.tcl) $(FLOW_COMMON) $(STAMPS)/settings.sha
 	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
+	$(OPENROAD) $(FLOORPLAN_SCRIPT) > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
 
 $(FLOW_OUT)/3_pdn.odb: $(call stamp,$(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl) $(FLOW_COMMON)
 	$(OPENROAD) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || (tail -20 $(LOGS)/3_pdn.log; exit 1)
@@ -122,25 +149,29 @@ flow-checks: $(FLOW_OUT)/4_place.odb
 # Floorplan and scan targets held by the project's own script
 check-floorplan: $(FLOW_OUT)/2_floorplan.odb $(FLOW_OUT)/4_place.odb
 	openroad -python -exit scripts/check_floorplan.py \
-	    --floorplan $(FLOW_OUT)/2_floorplan.odb --placed $(FLOW_OUT)/4_place.odb --utilization $(CORE_UTILIZATION)
+	    --floorplan $(FLOW_OUT)/2_floorplan.odb --placed $(FLOW_OUT)/4_place.odb --utilization $(CORE_UTILIZATION) --level $(LEVEL)
 
 # Sign-off's early checks on the placed database
 early: $(FLOW_OUT)/4_place.odb
-	signoff run signoff/edge_smoother.toml -j $(FLOW_THREADS) --early $(FLOW_OUT)/4_place.odb --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(FLOW_OUT)/4_place.odb --out $(EARLY_OUT)
 
 # Layout picture for the README
 image: $(FLOW_OUT)/4_place.odb
 	echo "read_db $(FLOW_OUT)/4_place.odb; write_def $(FLOW_OUT)/4_place.def" > $(FLOW_OUT)/write_def.tcl
 	$(OPENROAD) $(FLOW_OUT)/write_def.tcl > $(LOGS)/4_def.log 2>&1
-	klayout -b -r scripts/layout_image.py -rd def_file=$(FLOW_OUT)/4_place.def -rd image=runs/layout_place.png -rd width=900
+	klayout -b -r scripts/layout_image.py -rd def_file=$(FLOW_OUT)/4_place.def -rd image=$(PICTURES)_place.png -rd width=900
 
 # Routed layout picture
 image-final: $(FLOW_OUT)/6_final.odb
-	klayout -b -r scripts/layout_image.py -rd def_file=$(FLOW_OUT)/6_final.def -rd image=runs/layout_final.png -rd width=800
+	klayout -b -r scripts/layout_image.py -rd def_file=$(FLOW_OUT)/6_final.def -rd image=$(PICTURES)_final.png -rd width=800
 
 # Placement of the routed base, standard cells coloured by unit
 placement-picture: $(FLOW_OUT)/6_final.odb
-	openroad -python -exit scripts/placement_picture.py --database $(FLOW_OUT)/6_final.odb --out runs/layout_units.png
+	openroad -python -exit scripts/placement_picture.py --database $(FLOW_OUT)/6_final.odb --out $(PICTURES)_units.png
+
+# Targets of the single-port derivative: make sp-place, sp-gds and so on
+sp-%:
+	$(MAKE) LEVEL=single_port $*
 
 # Continuous integration: the flow through global placement and its gates
 ci-flow: place flow-checks check-floorplan early report
@@ -165,15 +196,17 @@ test: model-test bench
 
 # Sign-off's function checks on the RTL: bench, coverage and mutants
 signoff-function:
-	signoff run signoff/edge_smoother.toml --only lock,design,bench,coverage,mutants \
-	    -j $(SIGNOFF_THREADS) --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	    -j $(SIGNOFF_THREADS) --out $(FUNCTION_OUT)
 
-ci: model-test signoff-function ci-flow
+ci: model-test signoff-function ci-flow sp-signoff-function sp-ci-flow
 
 # Sign-off from a clean build: the flow to GDS, the sign-off command, then the project's own checks
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds clock-report
+	$(MAKE) LEVEL=single_port clean-flow
+	$(MAKE) LEVEL=single_port gds clock-report
 	status=0; \
 	signoff run signoff/edge_smoother.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
@@ -183,7 +216,13 @@ signoff:
 	$(MAKE) port-timing || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
 	$(MAKE) -k eco130-own-checks || status=1; \
+	$(MAKE) sp-signoff-run || status=1; \
+	$(MAKE) -k LEVEL=single_port own-checks || status=1; \
 	exit $$status
+
+# Sign-off of the single-port derivative, after its views, which its configuration compares
+sp-signoff-run: views-single_port
+	signoff run signoff/edge_smoother_single_port.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff-sp
 
 # Own checks on an ECO round, with the base's scan chain report
 eco_checks = $(MAKE) -k check-scan check-xprop check-port-skew check-tm2 current-density \

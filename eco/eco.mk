@@ -16,13 +16,13 @@ SIGNOFF_SPEF       := $(addprefix $(SIGNOFF_PARASITICS)/,slow_1p08V_125C.spef ty
 
 # Snapshot of the routed base. The flow's own targets build it, and nothing here starts them,
 # so a change of the flow scripts never reroutes the base from an ECO target. The copy is
-# renewed when the base's content changes.
+# renewed when the base's content changes, and comes from the base's folder at any LEVEL.
 $(ECO_BASE).odb: FORCE
 	@mkdir -p $(dir $@)
 	@for suffix in odb def gds; do \
-	    test -f $(FLOW_OUT)/6_final.$$suffix || { echo "FAIL missing $(FLOW_OUT)/6_final.$$suffix, built by make gds"; exit 1; }; \
+	    test -f $(BASE_OUT)/6_final.$$suffix || { echo "FAIL missing $(BASE_OUT)/6_final.$$suffix, built by make gds"; exit 1; }; \
 	done
-	@cmp -s $(FLOW_OUT)/6_final.odb $@ || cp $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.gds $(dir $@)
+	@cmp -s $(BASE_OUT)/6_final.odb $@ || cp $(BASE_OUT)/6_final.odb $(BASE_OUT)/6_final.def $(BASE_OUT)/6_final.gds $(dir $@)
 
 $(ECO_BASE).gds: $(ECO_BASE).odb
 	@test -f $@

@@ -23,8 +23,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
-if {[llength $sram_pins] != 28} {
-    error "expected 28 SRAM clock pins, found [llength $sram_pins]"
+if {[llength $sram_pins] != $::env(SRAM_CLOCK_PINS)} {
+    error "expected $::env(SRAM_CLOCK_PINS) SRAM clock pins, found [llength $sram_pins]"
 }
 
 # Leaves of at most eight sinks, because the Liberty fanout limit of 8 binds clock nets too.

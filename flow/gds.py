@@ -7,7 +7,7 @@ import pya
 top = os.environ.get("TOP", "edge_smoother")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
-macros = ("RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist")
+macros = os.environ["MACROS"].split()
 
 # LEF paths are given in full, because the technology file would look for them beside the DEF
 technology = pya.Technology()

@@ -1,7 +1,7 @@
 # Kit views, corners and parasitic estimates shared by every stage
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set out $::env(FLOW_OUT)
-set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+set macros $::env(MACROS)
 
 set_thread_count $::env(FLOW_THREADS)
 

@@ -12,8 +12,11 @@ import odb
 
 LINE_BUFFERS = {"u_line_buffer0": ("north", "R0"), "u_line_buffer1": ("north", "R0"),
                 "u_line_buffer2": ("south", "MX"), "u_line_buffer3": ("south", "MX")}
+# Pulse tables: in the base at the north and south core edges, in the single-port derivative
+# as a block at the east end of the band between the line-buffer rows, pairs facing each other
 PULSE_TABLES = {"u_pulse_table0": ("north", "R0"), "u_pulse_table1": ("north", "R0"),
                 "u_pulse_table2": ("south", "MX"), "u_pulse_table3": ("south", "MX")}
+LEVELS = ("base", "single_port")
 SOUTH_PORTS = ("apb_", "bist_", "scan_", "clk", "rst_n", "pclk", "presetn")
 SOUTH_GROUPS = (("bist",), ("scan",), ("clk", "rst_n", "pclk", "presetn"), ("apb",))
 TRACK = 0.48
@@ -30,6 +33,8 @@ def parse_arguments():
     parser.add_argument("--top-layer", default="Metal5")
     parser.add_argument("--supply-layer", default="TopMetal1")
     parser.add_argument("--chains", type=int, default=9)
+    parser.add_argument("--level", choices=LEVELS, default="base")
+    parser.add_argument("--field", type=float, default=156.0, help="least width of the south pin field, um")
     return parser.parse_args()
 
 
@@ -88,8 +93,12 @@ def check_macros(check, block, args, micron):
             continue
         box = inst.getBBox()
         check.expect(inst.getOrient() == orient, f"{part} is {inst.getOrient()}, not {orient}")
+        if args.level == "single_port" and part in PULSE_TABLES:
+            continue
         edge = box.yMax() == core.yMax() if row == "north" else box.yMin() == core.yMin()
         check.expect(edge, f"{part} is not flush with the {row} core edge")
+    if args.level == "single_port":
+        check_table_block(check, macros, args, micron)
     for part in ("u_line_buffer0", "u_line_buffer3"):
         inst = find(macros, part)
         check.expect(inst is not None and inst.getBBox().xMin() == core.xMin(), f"{part} is not flush with the west core edge")
@@ -109,6 +118,21 @@ def check_macros(check, block, args, micron):
             gap_y = max(other_box.yMin() - box.yMax(), box.yMin() - other_box.yMax())
             gap = max(gap_x, gap_y) / micron
             check.expect(gap >= args.channel, f"channel of {gap:.1f} um between {name} and {other}")
+
+
+def check_table_block(check, macros, args, micron):
+    north_row = min(find(macros, part).getBBox().yMin() for part in ("u_line_buffer0", "u_line_buffer1"))
+    south_row = max(find(macros, part).getBBox().yMax() for part in ("u_line_buffer2", "u_line_buffer3"))
+    tables = {part: find(macros, part) for part in PULSE_TABLES}
+    if None in tables.values():
+        return
+    for part, inst in tables.items():
+        box = inst.getBBox()
+        inside = box.yMin() - south_row >= args.channel * micron and north_row - box.yMax() >= args.channel * micron
+        check.expect(inside, f"{part} is not in the band between the line-buffer rows with a {args.channel} um channel")
+    north = min(tables[part].getBBox().yMin() for part in ("u_pulse_table0", "u_pulse_table1"))
+    south = max(tables[part].getBBox().yMax() for part in ("u_pulse_table2", "u_pulse_table3"))
+    check.expect(north - south >= args.channel * micron, "pulse-table pairs leave no gap between them")
 
 
 def check_keepouts(check, block, args, micron):
@@ -131,7 +155,11 @@ def check_pins(check, block, args, micron):
     die = block.getDieArea()
     macros = macros_of(block)
     line2 = find(macros, "u_line_buffer2")
-    table3 = find(macros, "u_pulse_table3")
+    field_end = south_field_end(block, macros, args)
+    video_window = None
+    if args.level == "single_port" and None not in [find(macros, part) for part in PULSE_TABLES]:
+        video_window = (max(find(macros, part).getBBox().yMax() for part in ("u_pulse_table2", "u_pulse_table3")),
+                        min(find(macros, part).getBBox().yMin() for part in ("u_pulse_table0", "u_pulse_table1")))
     for bterm in block.getBTerms():
         name = bterm.getName()
         if bterm.getSigType() in ("POWER", "GROUND"):
@@ -146,13 +174,24 @@ def check_pins(check, block, args, micron):
             check.expect(box.xMin() == die.xMin() and layer == "Metal3", f"pin {name} is not on the west edge in Metal3")
         elif name.startswith("vm_"):
             check.expect(box.xMax() == die.xMax() and layer == "Metal3", f"pin {name} is not on the east edge in Metal3")
+            if video_window is not None:
+                check.expect(video_window[0] <= box.yMin() and box.yMax() <= video_window[1],
+                             f"pin {name} is not between the pulse-table pairs")
         elif name.startswith(SOUTH_PORTS):
-            field = line2 is not None and table3 is not None and \
-                line2.getBBox().xMax() <= box.xMin() and box.xMax() <= table3.getBBox().xMin()
+            field = line2 is not None and field_end is not None and \
+                line2.getBBox().xMax() <= box.xMin() and box.xMax() <= field_end
             check.expect(box.yMin() == die.yMin() and layer in ("Metal2", "Metal4") and field,
-                         f"pin {name} is not in the south field between LB2 and PT3")
+                         f"pin {name} is not in the south field east of LB2")
         else:
             check.expect(False, f"pin {name} has no assigned edge")
+
+
+def south_field_end(block, macros, args):
+    """East end of the south field: pulse table 3 in the base, the core's east edge in the derivative."""
+    if args.level == "single_port":
+        return block.getCoreArea().xMax()
+    table3 = find(macros, "u_pulse_table3")
+    return table3.getBBox().xMin() if table3 is not None else None
 
 
 def interface_of(name):
@@ -166,8 +205,8 @@ def check_pin_field(check, block, args, micron):
     die = block.getDieArea()
     macros = macros_of(block)
     line2 = find(macros, "u_line_buffer2")
-    table3 = find(macros, "u_pulse_table3")
-    if line2 is None or table3 is None:
+    field_end = south_field_end(block, macros, args)
+    if line2 is None or field_end is None:
         check.expect(False, "no line buffer 2 or pulse table 3 to bound the south field")
         return
     pins = []
@@ -183,7 +222,9 @@ def check_pin_field(check, block, args, micron):
 
     # Spread over the field inside the halos
     field_from = line2.getBBox().xMax() / micron + args.halo
-    field_to = table3.getBBox().xMin() / micron - args.halo
+    field_to = field_end / micron - args.halo
+    check.expect(field_to - field_from >= args.field - 0.5,
+                 f"south field is {field_to - field_from:.2f} um wide, under {args.field} um")
     extent = pins[-1][0] - pins[0][0]
     check.expect(extent >= 0.9 * (field_to - field_from),
                  f"south pins span {extent:.2f} um of a {field_to - field_from:.2f} um field")

@@ -40,7 +40,7 @@ check-scan-%:
 check-xprop: $(addprefix check-xprop-,$(XPROP_DESIGNS))
 
 check-xprop-rtl:
-	$(PYTHON) scripts/four_state_sim.py --rtl design.json --out $(CHECKS_OUT)/xprop_rtl
+	$(PYTHON) scripts/four_state_sim.py --rtl $(DESIGN_FILE) --out $(CHECKS_OUT)/xprop_rtl
 
 check-xprop-synth:
 	$(PYTHON) scripts/four_state_sim.py --netlist $(FLOW_OUT)/synth.v --out $(CHECKS_OUT)/xprop_synth

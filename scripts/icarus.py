@@ -5,8 +5,6 @@ import subprocess
 import sys
 from pathlib import Path
 
-MACROS = ("RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist",
-          "RM_IHPSG13_1P_512x16_c2_bm_bist")
 SRAM_CORES = ("RM_IHPSG13_2P_core_behavioral_bm_bist_ideal", "RM_IHPSG13_1P_core_behavioral_bm_bist")
 
 # Flop and latch outputs in the kit's models
@@ -29,7 +27,10 @@ def write_models(folder, q_delay_ns=0.1):
     stdcell = Path(root) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
     sram = Path(root) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
     sources = [stdcell / "sg13g2_stdcell.v", stdcell / "sg13g2_udp.v"]
-    sources += [sram / f"{name}.v" for name in MACROS + SRAM_CORES]
+    macros = os.environ.get("MACROS", "").split()
+    if not macros:
+        fail("MACROS is not set: the level's SRAM macros, from its design file")
+    sources += [sram / f"{name}.v" for name in macros + list(SRAM_CORES)]
     for source in sources:
         if not source.is_file():
             fail(f"missing kit model {source}")

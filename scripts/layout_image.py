@@ -6,7 +6,7 @@ import pya
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
         os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
-for macro in ("RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"):
+for macro in os.environ["MACROS"].split():
     lefs.append(os.path.join(kit, "sg13g2_sram", "lef", macro + ".lef"))
 
 options = pya.LoadLayoutOptions()

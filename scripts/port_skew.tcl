@@ -7,7 +7,7 @@ if {[info exists ::env(LIMIT_NS)]} {
     set limit $::env(LIMIT_NS)
 }
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+set macros $::env(MACROS)
 
 # Views of the corner
 set cell_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}

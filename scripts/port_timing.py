@@ -20,6 +20,7 @@ CLOCKS = {
     "base": "115 MHz (8.695 ns)",
     "eco": "120 MHz (8.333 ns)",
     "eco130": "130 MHz (7.692 ns)",
+    "single_port": "single-port derivative, 115 MHz (8.695 ns)",
 }
 
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[(){};:,]|[^\s(){};:,"]+')

@@ -1,5 +1,5 @@
 # Single-port derivative sign-off configuration
-include = ["signoff/edge_smoother_single_port.limits.toml"]
+include = ["signoff/edge_smoother_single_port.limits.toml", "signoff/power_feed_single_port.toml"]
 name = "edge_smoother_single_port"
 design = "designs/edge_smoother_single_port.json"
 

@@ -1,4 +1,4 @@
-# Hand-off views of the three revisions, included by the main Makefile after eco/eco.mk
+# Hand-off views of the three revisions and the single-port derivative, included by the main Makefile after eco/eco.mk
 
 VIEWS_OUT    ?= build/views
 VIEW_THREADS ?= 4
@@ -68,10 +68,18 @@ $(eval $(call revision_views,eco,$(ECO_OUT)/$(ECO_LAST),$(ECO_PERIOD)))
 $(eval $(call revision_views,eco130,$(ECO_OUT)/$(ECO130_LAST),$(ECO130_PERIOD),\
     func:$(ECO130_SDC) shift:constraints/crossings_130.sdc capture:constraints/crossings_130.sdc))
 
-views: views-base views-eco views-eco130
+# The single-port derivative, from its own flow folder and with its own macros
+SP_OUT    := build/flow-sp
+SP_MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/edge_smoother_single_port.json"))["macros"]))')
 
-# Port figures of the three revisions for the chip top's budgets
-PORT_REVISIONS := base eco eco130
+$(eval $(call revision_views,single_port,$(SP_OUT)/6_final,$(CLK_PERIOD)))
+
+$(VIEWS_OUT)/single_port/%: MACROS = $(SP_MACROS)
+
+views: views-base views-eco views-eco130 views-single_port
+
+# Port figures of the four levels and revisions for the chip top's budgets
+PORT_REVISIONS := base eco eco130 single_port
 PORT_MODELS := $(foreach revision,$(PORT_REVISIONS),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(revision)/edge_smoother_$(corner).lib))
 
 port-timing: $(PORT_TIMING)
