@@ -131,7 +131,7 @@ module line_buffers (
 
   half_not_overwritten: assert property (
     @(posedge clk) disable iff (!rst_n)
-    (write_even && half_valid) |-> write_new
+    !(write_even && half_valid && !write_new)
   );
 
   read_not_refused: assert property (

@@ -134,7 +134,7 @@ module sram_pair #(
 
   access_when_ready: assert property (
     @(posedge clk) disable iff (!rst_n)
-    (read || write) |-> ready
+    !((read || write) && !ready)
   );
 
   read_or_write: assert property (
