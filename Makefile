@@ -199,7 +199,11 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_THREADS) --out $(FUNCTION_OUT)
 
-ci: model-test signoff-function ci-flow sp-signoff-function sp-ci-flow
+ci: model-test schedule-check signoff-function ci-flow sp-signoff-function sp-ci-flow
+
+# Access schedule of the derivative's single-port buffers, every input sequence up to 12 edges
+schedule-check:
+	$(PYTHON) verif/single_port/schedule_check.py --length 12
 
 # Sign-off from a clean build: the flow to GDS, the sign-off command, then the project's own checks
 signoff:

@@ -97,3 +97,13 @@ reason = "request fields are loaded at the launch and held until the acknowledge
 scheme = "qualified"
 from = ["u_cdc_handshake.answer_data", "u_cdc_handshake.answer_error"]
 reason = "response fields are loaded with the acknowledge and held while it is high; the APB side reads them only behind the synchronized acknowledge"
+
+# Own bench of the derivative's buffer schedule: collisions, holding register, line ends, strip
+# starts, line-length errors, disable and core reset after an even column, BIST halves
+[[extra_bench]]
+top = "edge_smoother_sp_tb"
+files = ["verif/single_port/edge_smoother_sp_tb.sv"]
+inc = ["tb", "verif/single_port"]
+plusargs = ["+test=full_rate", "+test=gap_patterns", "+test=random_gaps +seed=1", "+test=random_gaps +seed=2",
+            "+test=strip_start", "+test=line_error", "+test=disable", "+test=core_reset", "+test=bist",
+            "+test=random_events +seed=1", "+test=random_events +seed=2"]

@@ -3,8 +3,9 @@
 // A word is read once, at the edge after its odd predecessor column is accepted, and the E1
 // registers pick their half as the columns arrive. Writes pair an even column, kept in a half
 // register, with the odd column that follows it, and a write that meets a read waits one edge
-// in a holding register. An even column whose partner never comes is written alone under the
-// bit mask when the next even column reaches the column register.
+// in a holding register. An even column whose partner has not come is written alone under the
+// bit mask at the first edge with nothing else to do, or when the next even column of another
+// word reaches the column register.
 module line_buffers (
   input  logic             clk,
   input  logic             rst_n,
@@ -57,13 +58,23 @@ module line_buffers (
   logic       write_even;
   logic       write_odd;
   logic       write_pair;
+  logic       write_alone;
+  logic       flush;
   logic       write_new;
   logic [1:0] new_halves;
+  logic       hold_valid;
 
-  assign write_even = write_enable & ~write_address[0];
-  assign write_odd  = write_enable & write_address[0];
-  assign write_pair = write_odd & half_valid & (half_word == write_address[8:1]);
-  assign write_new  = write_odd | (write_even & half_valid);
+  assign write_even  = write_enable & ~write_address[0];
+  assign write_odd   = write_enable & write_address[0];
+  assign write_pair  = write_odd & half_valid & (half_word == write_address[8:1]);
+  assign write_alone = write_even & half_valid & (half_word != write_address[8:1]);
+  assign write_new   = write_odd | write_alone | flush;
+
+  // A waiting even column goes out alone only into an edge that is free anyway, so the flush
+  // never adds to a collision. An even column of the same word replaces it without a write,
+  // because the new column overwrites that half; writing both would put three writes on three
+  // edges after two strip starts in a row and overrun the holding register.
+  assign flush = ~write_enable & half_valid & ~read_request & ~hold_valid & ready_all;
 
   // Halves as {odd, even}
   always_comb begin
@@ -87,13 +98,12 @@ module line_buffers (
     end else if (write_even) begin
       half_valid <= 1'b1;
       half_word  <= write_address[8:1];
-    end else if (write_pair) begin
+    end else if (write_pair || flush) begin
       half_valid <= 1'b0;
     end
   end
 
   // Holding register control
-  logic       hold_valid;
   logic [7:0] hold_word;
   logic [1:0] hold_halves;
   logic       write_slot;
@@ -131,7 +141,12 @@ module line_buffers (
 
   half_not_overwritten: assert property (
     @(posedge clk) disable iff (!rst_n)
-    !(write_even && half_valid && !write_new)
+    !(write_even && half_valid && half_word != write_address[8:1] && !write_new)
+  );
+
+  flush_never_held: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(flush && !issue_new)
   );
 
   read_not_refused: assert property (
