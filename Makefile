@@ -20,6 +20,9 @@ SIGNOFF_CONFIG   := signoff/edge_smoother_single_port.toml
 EARLY_OUT        := build/signoff-sp-early
 PICTURES         := runs/single_port_layout
 SRAM_CLOCK_PINS  := 18
+CAP_MARGIN       := 45
+HOLD_MARGIN      := 0.15
+export CAP_MARGIN HOLD_MARGIN
 FUNCTION_OUT     := build/signoff-sp-function
 CHECKS_OUT       ?= build/checks-sp
 IR_FOLDER        ?= build/signoff-sp/ir

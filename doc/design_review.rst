@@ -146,3 +146,60 @@ Found in verification
      - medium
      - The interface specification requires software to read STATUS bit 3 as 0 before it sets ``enable`` after BIST. No RTL change.
      - bench ``test=bist`` follows the rule; the probe that showed the blocked write is described in ``runs/mutant-survivors.rst``
+
+Single-port derivative
+----------------------
+
+The plan of the single-port derivative got the same review, by reading the requirements
+and the derivative's plan only, across ordinary operation, limits and mode changes, and
+budgets. It worked the access schedule through at full rate, with gaps, across line ends,
+at strip starts after odd and even columns and after line-length errors at columns 1 and 2,
+and found it sound with one holding register per macro. It reported the first five faults
+below, and the plan was changed for each. The sixth was found later, when
+``hold_not_overwritten`` failed in simulation of the RTL. These rows reuse the numbers
+DR-14 to DR-19, which above belong to the second review, so they are cited as derivative
+DR-14 to derivative DR-19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - derivative DR-14
+     - The plan froze every file that the base reads, but the flow's setup, the GDS export and the Makefile name only the base's three macros, and the floorplan's arithmetic on the plan's 1,893 um core puts the pulse tables 240.6 um west of the end of the line-buffer rows and stops. The ECO rounds take their start database from the flow's build folder, so a derivative built there would become the start of the 120 MHz ECO.
+     - high
+     - The macro list, the floorplan script and the build folder come from the level being built, and the ECO rounds keep starting from the base's own routed database. Shared scripts may change only if the base, 120 MHz and 130 MHz databases, DEFs and netlists rebuild byte for byte.
+     - release run from a clean checkout, with a byte comparison of the three released databases, DEFs and netlists against the previous release's
+   * - derivative DR-15
+     - The old strip accepts columns 98, 99 and 100, then a new strip starts. Word 49 is written, column 100 waits in the half register, and new column 0 arrives. A literal rule that a waiting column is never overwritten pairs it with the next odd column, and word 0 of LB0 is written as new column 1 beside old column 100, so output (2, 2) of the new strip reads an old pixel. A disable, a line-length error or a core reset after an even column gives the same case.
+     - medium
+     - A waiting even column is never paired across a line or strip. It is written alone under the even mask at the first edge with no write at the port, no read and no held word (``flush``), or at the next even column of another word if that comes first (``write_alone``). When the input stops, this is the fourth edge after its acceptance, and only a core reset before then clears it.
+     - ``make schedule-check`` in CI (every input sequence of up to 12 edges, 1,594,320 sequences); the derivative's own testbench, 11 runs, with strip starts, disables, line-length errors and core resets after even columns and a read-back of every defined buffer word at each stop; bench ``test=reconfig``, ``test=malformed``, ``test=core_reset`` and ``test=gaps`` on the derivative; the assertions ``hold_not_overwritten``, ``half_not_overwritten`` and ``flush_never_held``
+   * - derivative DR-16
+     - With column 2k on bits 31:0 and column 2k+1 on bits 63:32, the half select joins ``A_DOUT[i]`` and ``A_DOUT[i+32]``, 414.5 um apart. A register beside one pin loads the other with about 74 fF, over the pin's 64 fF limit, and the read slows to 5.28 ns.
+     - medium
+     - The columns are interleaved bit by bit, column 2k on the even bits and column 2k+1 on the odd bits, so the pins of a select are 11.24 um apart. BIST reaches the halves with the masks ``5555...`` and ``AAAA...``. The E1 registers sit beside the pins.
+     - signoff ``electrical`` (capacitance) and slow-corner setup of the line-buffer read on the derivative
+   * - derivative DR-17
+     - The locked testbench makefile reads the base's design file and compiles only the base's three macro models, so it cannot build the derivative.
+     - low
+     - The derivative's runs of the locked testbench go through sign-off's bench check on the derivative's design file, which lists its own macros. The locked makefile builds the base alone.
+     - ``signoff run signoff/edge_smoother_single_port.toml --only lock,design,bench`` in CI
+   * - derivative DR-18
+     - The plan quoted the new macros at the Liberty tables' smallest entry (5.15 ns), while the base's budget uses 0.107 ns clock slew and 10 fF (6.62 ns), and it gave the unchanged pulse table as 6.25 ns against the budget's 6.31 ns.
+     - low
+     - Every macro is quoted at the base budget's entry, 5.22 ns for the 256x64 and 6.31 ns for the pulse table, which leaves 2.47 ns for the line-buffer read at 115 MHz.
+     - placed and routed slow-corner timing of the derivative's read paths
+   * - derivative DR-19
+     - The old strip accepts columns 98, 99 and 100, then two strips start in a row and run at full rate. Column 100 written alone, the first new strip's column 0 written alone and word 0 of the second new strip fall on three consecutive edges with reads on the first and the last, so the holding register is overwritten before its write.
+     - medium
+     - A waiting even column is replaced without a write when the next even column falls in its word, because that column overwrites the same half. A flush takes only an edge that is free anyway, so lone writes never put writes on three consecutive edges.
+     - ``make schedule-check`` in CI (0 of 1,594,320 sequences failing, 40,206 under the earlier rule); the assertion ``hold_not_overwritten``
+
+The review did not cover whether the macro holds ``A_DOUT`` through a write beyond the
+kit's model, power and IR drop on the smaller die, the clock tree with 18 SRAM clock pins,
+scan, or the pin coordinates on the new outline.

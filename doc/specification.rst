@@ -538,6 +538,9 @@ before and after a change of ``BIST_EN``. The wrappers register the BIST enable 
 functional and BIST memory enable low in the cycle before, the cycle of and the cycle after
 the change.
 
+The single-port derivative replaces the line buffers and the tag buffer with single-port
+macros that hold two columns per word, as described in `Single-port derivative`_.
+
 Clocks and modes
 ----------------
 
@@ -777,3 +780,638 @@ The testbench's workload run prints ``FIGURE pixel_rate_permille``, the output p
 1000 cycles from a strip's first to its last output with input at full rate. Every run
 prints ``FIGURE latency_cycles``, the largest latency seen. The specification's limits are
 at least 990 per 1000 and at most 12 cycles.
+
+Single-port derivative
+----------------------
+
+The base spends 0.872 mm2 of its 1.203 mm2 of cells and macros on SRAM, and 0.603 mm2 of
+that on the four two-port line buffers. The single-port derivative keeps the function, the
+ports, the clocks, the port budgets, the 10-cycle latency and the BIST interface of the
+base, and moves the line buffers and the tag buffer to single-port macros that hold two
+columns in one word. Each buffer then makes one access per pixel instead of two, and the die
+shrinks by about a fifth. The derivative is a level of its own, ``edge_smoother_single_port``,
+built with the ``sp-`` make targets (``make sp-synth``, ``make sp-floorplan`` and so on).
+Its sign-off target is 115 MHz under the same limits as the base. Its design file lists its
+own ``line_buffers`` module, with the base's name and ports, and the ``sram_pair`` wrapper
+in place of the base's two-port wrapper. Every other unit is the base's. The base, 120 MHz
+and 130 MHz revisions do not change, and their databases must rebuild byte for byte.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - size (um)
+     - area (mm2)
+     - clock to ``A_DOUT``, slow
+   * - LB0 to LB3
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 0.0932 each
+     - 5.22 ns
+   * - TB
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - 0.0495
+     - about 5.2 ns
+   * - PT0 to PT3
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist`` (unchanged)
+     - 236.80 x 191.34
+     - 0.0453 each
+     - 6.31 ns
+
+The clock-to-output times are the Liberty entries at 0.107 ns clock slew and 10 fF, the
+point that the base's budget uses (6.62 ns for the two-port 512x32). The single-port read is
+therefore 1.4 ns faster than the two-port one. The macro area is
+4 x 93,181 + 49,488 + 4 x 45,309 = 603,448 um2, or 0.603 mm2 against the base's 0.872 mm2.
+
+Two columns in one word
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Word k of a line buffer holds columns 2k and 2k+1 of one line, interleaved bit by bit.
+Bit i of column 2k is stored in bit 2i and bit i of column 2k+1 in bit 2i+1. For example,
+the C level of column 100 sits in the even bits 0 to 14 of word 50, and the C level of
+column 101 in the odd bits 1 to 15. The tag buffer's word k holds the two 16-bit tag words
+of columns 2k and 2k+1 in the same way.
+
+We interleave because of the read path. A 2:1 half select picks one column from the word
+before the E1 register, so each output bit joins two ``A_DOUT`` pins. The macro's
+``A_DOUT[i]`` pins lie 11.24 um apart in index order, so with interleaving the two pins of a
+select are neighbours, and each select and its E1 register sit at the pin pair. With column
+2k on bits 31:0 and column 2k+1 on bits 63:32, the pins of a select would be 414.5 um apart.
+A register beside one pin would then load the far pin with about 74 fF, over the pin's
+64 fF limit, and the read would slow to 5.28 ns.
+
+Access schedule
+~~~~~~~~~~~~~~~
+
+The base's stage table holds. A pixel is accepted at edge 0, its buffered words reach the
+E1 registers at edge 1, the column register takes the column at edge 2, and the macros
+sample the cascade write at edge 3. Only the way the words are read and written changes.
+
+In a running line every buffer reads each word once and writes it once for every two
+columns. Word k is read at the edge after column 2k-1 is accepted, with ``valid0`` and
+``column0[0]`` set and the path enabled. The read address is then ``read_address[8:1]``,
+which already holds column 2k. At full rate this is the edge that accepts column 2k, as in
+the base. With a gap before column 2k, it is earlier. The E1 registers take column 2k from
+the even bits at the edge after column 2k is accepted, and column 2k+1 from the odd bits at
+the edge after column 2k+1 is accepted. The select follows ``column0[0]`` of the column
+being captured. Between the two captures the macro makes no other read, and a write with
+``A_REN`` low leaves ``A_DOUT`` unchanged, so the word stays on the pins for its second
+column. The read of word k+1 is issued at the same edge that captures column 2k+1, and the
+E1 registers sample the old output. Two odd columns are never accepted on consecutive edges,
+so two reads are at least two edges apart. At the end of a line, column 511 leaves
+``read_address`` at 0, so word 0 of the next line is read at the edge after column 511.
+Unlike the base, the buffers are not read again while the input waits.
+
+The cascade write of an even column goes into the half register of each buffer, and the
+next odd column completes the word, which is written with both halves. A read always has
+priority. A write that meets a read goes into the holding register and is written at the
+next edge, which never has a read. At full rate every completed word meets the read of the
+word two ahead, so each word waits one edge in the holding register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - contents
+   * - half register
+     - 32 per line buffer, 16 for the tag buffer
+     - even column waiting for its odd partner
+   * - ``half_word``, ``half_valid``
+     - 8, 1
+     - word of the waiting column, and whether one waits
+   * - holding register
+     - 64 per line buffer, 32 for the tag buffer
+     - word or lone column that met a read
+   * - ``hold_word``, ``hold_halves``, ``hold_valid``
+     - 8, 2, 1
+     - its word, the halves to write, and whether one waits
+   * - ``bist_half``
+     - 1
+     - ``bist_address[0]`` of the BIST read in progress, for the half select
+
+The word, halves and flags are shared by the five macros, because the schedule is the same
+for all of them. Trial synthesis (``make sp-synth``) gives 661 flops in ``line_buffers``:
+144 in the half registers, 288 in the holding registers, 144 in the E1 registers, 49 for the
+input pixel stage beside them, 21 for the words, halves and flags above, and 15 for the BIST
+enable stages of the five wrappers.
+
+The tables below are taken from a simulation trace of the RTL and hold for every buffer.
+Edge 0 is the edge that accepts the first column shown. The E1 column gives the column
+captured and the half of the word it comes from. The column headed "write at the port" is
+the column register's cascade write that the macros sample at that edge, and "write issued"
+is the macro write actually made. The holding register is shown after the edge.
+
+At full rate, from column 100 on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - accepted
+     - read issued
+     - E1 capture
+     - write at the port
+     - write issued
+     - holding register
+   * - 0
+     - 100
+     - word 50
+     - 99, odd half of word 49
+     - 97 completes word 48
+     - none, the read has priority
+     - word 48
+   * - 1
+     - 101
+     -
+     - 100, even half of word 50
+     - 98 into the half register
+     - word 48 from the holding register
+     - empty
+   * - 2
+     - 102
+     - word 51
+     - 101, odd half of word 50
+     - 99 completes word 49
+     - none
+     - word 49
+   * - 3
+     - 103
+     -
+     - 102, even half of word 51
+     - 100 into the half register
+     - word 49 from the holding register
+     - empty
+   * - 4
+     - 104
+     - word 52
+     - 103, odd half of word 51
+     - 101 completes word 50
+     - none
+     - word 50
+   * - 5
+     - 105
+     -
+     - 104, even half of word 52
+     - 102 into the half register
+     - word 50 from the holding register
+     - empty
+
+With gaps, column 99 is accepted at edge 0, then two idle cycles, columns 100 to 102 at
+edges 3 to 5, one idle cycle, and column 103 at edge 7. Word 50 is read at edge 1, two edges
+before column 100 arrives, and stays on the pins through the writes at edges 2 and 3 until
+both of its columns are captured. Words that meet no read are written at once. Edge 9 is
+free, so column 102, which waits for its partner, is flushed into the even half of word 51
+there, and column 103 follows alone into the odd half at edge 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - accepted
+     - read issued
+     - E1 capture
+     - write at the port
+     - write issued
+     - holding register
+   * - 0
+     - 99
+     -
+     - 98, even half of word 49
+     - 96 into the half register
+     - word 47 from the holding register
+     - empty
+   * - 1
+     -
+     - word 50
+     - 99, odd half of word 49
+     - 97 completes word 48
+     - none, the read has priority
+     - word 48
+   * - 2
+     -
+     -
+     -
+     - 98 into the half register
+     - word 48 from the holding register
+     - empty
+   * - 3
+     - 100
+     -
+     -
+     - 99 completes word 49
+     - word 49
+     - empty
+   * - 4
+     - 101
+     -
+     - 100, even half of word 50
+     -
+     -
+     - empty
+   * - 5
+     - 102
+     - word 51
+     - 101, odd half of word 50
+     -
+     -
+     - empty
+   * - 6
+     -
+     -
+     - 102, even half of word 51
+     - 100 into the half register
+     -
+     - empty
+   * - 7
+     - 103
+     -
+     -
+     - 101 completes word 50
+     - word 50
+     - empty
+   * - 8
+     -
+     - word 52
+     - 103, odd half of word 51
+     - 102 into the half register
+     -
+     - empty
+   * - 9
+     -
+     -
+     -
+     -
+     - word 51, even half, flush
+     - empty
+   * - 10
+     -
+     -
+     -
+     - 103 alone
+     - word 51, odd half
+     - empty
+
+The next table runs across a line end at full rate, from column 510 of one line to column 4
+of the next. Word 0 is read at edge 2, right after column 511, while the last word of the
+line still waits to be written. The two never share an edge, and they address different
+words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - accepted
+     - read issued
+     - E1 capture
+     - write at the port
+     - write issued
+     - holding register
+   * - 0
+     - 510
+     - word 255
+     - 509, odd half of word 254
+     - 507 completes word 253
+     - none, the read has priority
+     - word 253
+   * - 1
+     - 511
+     -
+     - 510, even half of word 255
+     - 508 into the half register
+     - word 253 from the holding register
+     - empty
+   * - 2
+     - 0
+     - word 0
+     - 511, odd half of word 255
+     - 509 completes word 254
+     - none
+     - word 254
+   * - 3
+     - 1
+     -
+     - 0, even half of word 0
+     - 510 into the half register
+     - word 254 from the holding register
+     - empty
+   * - 4
+     - 2
+     - word 1
+     - 1, odd half of word 0
+     - 511 completes word 255
+     - none
+     - word 255
+   * - 5
+     - 3
+     -
+     - 2, even half of word 1
+     - 0 into the half register
+     - word 255 from the holding register
+     - empty
+   * - 6
+     - 4
+     - word 2
+     - 3, odd half of word 1
+     - 1 completes word 0
+     - none
+     - word 0
+
+Why one holding register is enough
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A word enters the holding register only at an edge that has a read, and reads are at least
+two edges apart, so the held word is written at the next edge. A write arriving at that edge
+takes the register as the old word leaves. The register can therefore overflow only when
+three writes fall on three consecutive edges, with reads on the first and the last. In a
+running line only odd columns write, at least two edges apart. Only the lone writes of even
+columns described below could close the gaps, and their rules keep them from doing so.
+
+``make schedule-check``, run in CI, models the schedule edge by edge for every sequence of
+per-edge inputs (next column, gap, strip start) of up to 12 edges, after an even and after
+an odd column. All 1,594,320 sequences pass. If a replaced column is still written, 40,206
+of them fail, and if word 0 is read after every strip start, 325,496 fail. The RTL states
+the rules as assertions, which hold in the 11 runs of the derivative's own testbench.
+
+The schedule does not wait for the BIST guard cycles. As in the base, the pixel path must be
+idle around a change of ``bist_en``, and the wrappers hold every memory enable low in the
+guard cycles. The last flush comes four edges after the last accepted column, well before
+the path reports idle. We first gated the schedule with the wrappers' ready signal, which put
+the BIST request, the five guards and the shared schedule in series ahead of every
+``A_MEN``, and that path missed setup by 0.16 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - module
+     - fails when
+   * - ``hold_not_overwritten``
+     - ``line_buffers``
+     - a word enters the holding register while it holds one that is not written at that edge
+   * - ``half_not_overwritten``
+     - ``line_buffers``
+     - an even column of another word enters the half register while the waiting column is not written at that edge
+   * - ``flush_never_held``
+     - ``line_buffers``
+     - a flush is not issued to the macros at its own edge
+   * - ``read_not_refused``, ``write_not_refused``
+     - ``line_buffers``
+     - a read or write is due while a macro is in BIST or in a guard cycle
+   * - ``access_when_ready``
+     - ``sram_pair``
+     - a functional read or write is made while the macro is in BIST or in a guard cycle
+   * - ``read_or_write``
+     - ``sram_pair``
+     - a read and a write are made at one edge
+   * - ``bist_change_quiet``, ``bist_change_quiet_after``
+     - ``sram_pair``
+     - any memory enable is set in the cycle before, of or after a change of ``BIST_EN``
+
+Lone columns and strip starts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An even column waits in the half register until its odd partner completes the word. If the
+partner does not come next, one of three rules applies, and the column is never paired with
+a column of another line or strip. At the first edge with no write at the port, no read and an
+empty holding register, the column is flushed (``flush``), that is,
+written alone under the even mask (``5555...``). The flush takes only an edge that is free
+anyway, so it never meets a read or a held word. If an even column of another word reaches
+the port before such an edge, the waiting column is written alone at that edge
+(``write_alone``) and the new column takes its place. An even column of the same word
+replaces it without a write, because it overwrites that half anyway. An odd column whose
+partner was flushed is written alone under the odd mask (``AAAA...``), as at edge 10 of the
+gaps table. When the input stops after an even column, the column is flushed at the fourth
+edge after its acceptance, so a disable or a core reset after that finds it written. A core
+reset before then clears it together with the columns still in the pipeline.
+
+The next table shows the strip start after an even column that the design review found. The
+old strip accepts columns 98, 99 and 100, and a new strip starts at edge 3. Column 100
+reaches the half register at edge 5, and new column 0 reaches the port at edge 6, before any
+free edge, so column 100 is written alone into the even half of word 50 there. New columns 0
+and 1 then form word 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - accepted
+     - read issued
+     - E1 capture
+     - write at the port
+     - write issued
+     - holding register
+   * - 0
+     - 98
+     - word 49
+     - 97, odd half of word 48
+     - 95 completes word 47
+     - none, the read has priority
+     - word 47
+   * - 1
+     - 99
+     -
+     - 98, even half of word 49
+     - 96 into the half register
+     - word 47 from the holding register
+     - empty
+   * - 2
+     - 100
+     - word 50
+     - 99, odd half of word 49
+     - 97 completes word 48
+     - none
+     - word 48
+   * - 3
+     - 0, strip start
+     -
+     - 100, even half of word 50
+     - 98 into the half register
+     - word 48 from the holding register
+     - empty
+   * - 4
+     - 1
+     -
+     - 0, even half of word 50, undefined
+     - 99 completes word 49
+     - word 49
+     - empty
+   * - 5
+     - 2
+     - word 1
+     - 1, odd half of word 50, undefined
+     - 100 into the half register
+     -
+     - empty
+   * - 6
+     - 3
+     -
+     - 2, even half of word 1
+     - 0 into the half register, 100 goes out alone
+     - word 50, even half, write alone
+     - empty
+   * - 7
+     - 4
+     - word 2
+     - 3, odd half of word 1
+     - 1 completes word 0
+     - none
+     - word 0
+
+When two strip starts follow column 100 directly, column 100 is still written alone at edge
+6, but that edge now has the read of word 1, so word 50 waits in the holding register. At
+edge 7 the second strip's column 0 replaces the first strip's column 0 without a write while
+word 50 leaves the register, and at edge 8 word 0 meets the read of word 2 and waits one
+edge. Writing the replaced column as well would put writes on edges 6 to 8, with reads on
+the first and the last, and overrun the holding register.
+
+No word is read for columns 0 and 1 of the first line of a strip, because the first read
+after a strip start follows column 1. Their E1 words are halves of the word that the macro
+read last (word 50 of the old strip in the table), and so are undefined. The base reads
+column 1 there from its own word, so the derivative leaves one more context word per buffer
+undefined at a strip start. A read of word 0 after each strip start would overflow the one
+holding register, and a second holding register for each macro, about 290 flops in all,
+would push the die past the specification's limit of 1,950,000 um2, because the outline
+follows the cell area at 53%. Like the base's undefined words, these feed only context lines
+of the new strip, which give no output, and so does a word that line 0 reads before the old
+strip's last write to it (after an old strip that ended at column 2 or 3, for example). From
+column 2 on, each read addresses the right word, and every later line reads exactly the
+words that the base reads. The outputs are unchanged, and the locked testbench's 12 runs
+pass on the derivative with the base's figures.
+
+The schedule relies on the macro keeping ``A_DOUT`` through a write with ``A_REN`` low. The
+kit's model does so and the datasheet shows no output change for a write, but it does not
+state the hold in words.
+
+BIST view
+~~~~~~~~~
+
+At the ports, BIST sees the base's memories. Each line buffer appears as a 512x32 memory and
+the tag buffer as a 512x16 one, with ``bist_sel`` as in the base. The access maps onto the
+macro as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - line buffer (256x64)
+     - tag buffer (256x32)
+   * - word
+     - ``bist_addr[8:1]``
+     - ``bist_addr[8:1]``
+   * - half
+     - ``bist_addr[0]``, 0 even bits, 1 odd bits
+     - same
+   * - write data
+     - ``bist_wdata[31:0]`` on both halves
+     - ``bist_wdata[15:0]`` on both halves
+   * - write mask
+     - ``5555_5555_5555_5555`` (even) or ``AAAA_AAAA_AAAA_AAAA`` (odd)
+     - ``5555_5555`` or ``AAAA_AAAA``
+   * - read data
+     - the selected half, 32 bits
+     - the selected half, zero-extended to 32 bits
+
+A write therefore changes only its own half of the word. For example, a write to LB0 at
+address 101 lands on the odd bits of word 50 and leaves column 100's bits alone. For a read,
+``bist_address[0]`` is registered as ``bist_half`` at the edge where the macro samples the
+read, and the E1 register takes that half at the next edge. The word leaves on
+``bist_rdata`` three cycles after the edge that sampled ``bist_re``, exactly as the interface
+specification's section "BIST" states for the base. The guard cycles around a change of
+``bist_en`` are the base's.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan run (``make sp-floorplan``) measures 369,858 um2 of standard cells with scan
+flops and 603,448 um2 of macros. At 53%, the core needs (369,858 + 603,448) / 0.53 =
+1,836,427 um2. A 2:1 rectangle of that area is 958.2 um high, which rounds up to 254 rows of
+3.78 um, or 960.12 um. Twice that on the 0.48 um grid is 1920.48 um. With the base's margins
+of 15.36 um west and east and 15.12 um south and north, the die is 1951.20 x 990.36 um
+(1,932,390 um2), under the specification's 1,950,000 um2 and 18% below the base's 2.371 mm2.
+The plan's estimate was 0.35 mm2 of cells and a 1.88 mm2 die. Trial synthesis (``make
+sp-synth``) gives 17,394 logic cells (the base has 16,328) and 3,713 flops. The line-buffer
+unit grows from 315 to 1,363 cells for the half, holding and select logic.
+
+.. code-block:: text
+
+   north  | LB0 (R0)                   | LB1 (R0)                   |
+          |   read registers along the pin edges, facing south      |
+   west   TB                                               | PT0  | PT1  |
+   sr_*   (R90)  input     window and         classifier   |    pulse    |  vm_*
+                 control   gradients          and trap     |    stage    |  east
+                                                           | PT3  | PT2  |
+          |   read registers along the pin edges, facing north      |
+   south  | LB3 (MX)                   | LB2 (MX)                   | APB, BIST  |
+                                                                     apb_* bist_* scan_* clk
+
+The line-buffer rows are the base's. LB0 and LB1 form the north row in R0, flush with the
+core's north edge, and LB3 and LB2 the south row in MX, flush with the south edge, all with
+their pins facing the center. The rows start at the core's west edge and have one channel
+of 45.44 um between the macros (45.12 um snapped up to the 0.48 um grid), so they end at
+x = 1629.76 um in die coordinates, 306 um short of the core's east edge.
+
+The thin macros leave a band of 722.56 um between the rows (960.12 - 2 x 118.78 um), and the
+pulse tables go into its east end as a 2x2 block, from x = 1416.48 to 1935.52 um, flush with
+the core's east edge and with a 45.44 um channel between the two columns. The two table rows
+take 2 x 191.34 um of the band's height, and the remaining 339.88 um is split equally into
+the channel to the north row, the gap between the tables and the channel to the south row,
+113.3 um each. The north pair (PT0, PT1) is in R0 and faces south, and the south pair (PT3,
+PT2) in MX faces north, so all four tables face the gap, where the pulse stage and the
+output registers sit beside the ``vm_`` pins, as between the tables of the base. A column of
+four tables along the east edge would also fit the 306 um, but its outer tables would sit
+far from the ``vm_`` pins and it would take the south-east corner that the pin field needs.
+The channels above and below the block keep rows for the line buffers' read registers.
+
+The tag buffer stands in R90 at the west edge, centered between the rows, with its pin edge
+turned east toward the input register and the window. The ``sr_`` pins are on the west edge
+between the tag buffer and LB0, and the ``vm_`` pins on the east edge in the gap of the table
+block. The south pin field lies east of LB2 and its halo, with room for the APB and BIST
+logic north of it, below the table block. Its 187 pins span 263 um (x = 1651.20 to
+1914.24 um) instead of the base's 154 um, with the base's group order and slot rules,
+including the clearance of ``clk`` and ``pclk``. The macros are placed by name pattern and
+the pin windows follow from the macro positions, so the same pin script serves both levels.
+
+The derivative's five single-port buffers have two clock pins each (``A_CLK`` and
+``A_BIST_CLK``), so 18 SRAM clock pins hang on the early branch instead of the base's 28.
+
+Timing budgets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's budgets are at 115 MHz, with the base's uncertainty, setup and OCV terms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - derivative
+     - base
+   * - line-buffer read (5.22 ns x 1.05, base 6.62 ns x 1.05) through the half select to its scan-flop register, after 0.25 ns uncertainty, 0.32 ns setup and 0.17 ns of clock-path OCV, before useful skew
+     - 2.47 ns
+     - 1.00 ns
+   * - pulse-table read (6.31 ns x 1.05) through the mux to the output register, same terms
+     - 1.33 ns
+     - 1.33 ns
+   * - ``sr_`` port to the input register
+     - 4.75 ns
+     - 4.75 ns
+   * - output register to the ``vm_`` port
+     - 4.25 ns
+     - 4.25 ns
+
+As a worked case, 8.695 - 5.22 x 1.05 - 0.25 - 0.32 - 0.17 = 2.47 ns is left for the half
+select and the wire from the pin pair to the E1 register. The two-port read of the base
+leaves 1.00 ns for the wire alone. The tag buffer's read, at about 5.2 ns, leaves about the
+same 2.5 ns. The line-buffer read, which limits the base's faster revisions, thus gains
+margin even with the select in its path. The E1 registers still sit beside the macro pins,
+because the clock-to-output grows with load.
+
+Placement (``make sp-place``) at the slow corner with ideal clocks gives a worst setup slack
+of +0.985 ns at 8.695 ns. Timed at 8.333 ns for comparison with the base's 120 MHz budgets,
+the line-buffer read has 1.688 ns of slack and the pulse-table read 0.740 ns. Routed and
+sign-off figures of the derivative are added here when those runs exist.

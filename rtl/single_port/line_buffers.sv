@@ -36,7 +36,10 @@ module line_buffers (
   output logic [15:0]      tag_data1
 );
 
-  // Functional access outside BIST and its guard cycles
+  // Functional access outside BIST and its guard cycles. The schedule does not wait for it,
+  // because the path is idle around a BIST_EN change, and the assertions below hold that rule.
+  // Gating the schedule with it put the BIST request, the five guards and the shared schedule
+  // in series in front of every A_MEN, 0.16 ns over the period at the slow corner.
   logic [4:0] ready;
   logic       ready_all;
 
@@ -49,7 +52,7 @@ module line_buffers (
   logic       read_request;
   logic [7:0] read_word;
 
-  assign read_request = valid0 & column0[0] & read_enable & ready_all;
+  assign read_request = valid0 & column0[0] & read_enable;
   assign read_word    = read_address[8:1];
 
   // Write pairing
@@ -74,7 +77,7 @@ module line_buffers (
   // never adds to a collision. An even column of the same word replaces it without a write,
   // because the new column overwrites that half; writing both would put three writes on three
   // edges after two strip starts in a row and overrun the holding register.
-  assign flush = ~write_enable & half_valid & ~read_request & ~hold_valid & ready_all;
+  assign flush = ~write_enable & half_valid & ~read_request & ~hold_valid;
 
   // Halves as {odd, even}
   always_comb begin
@@ -111,7 +114,7 @@ module line_buffers (
   logic       issue_new;
   logic       store_new;
 
-  assign write_slot = ~read_request & ready_all;
+  assign write_slot = ~read_request;
   assign issue_hold = hold_valid & write_slot;
   assign issue_new  = write_new & write_slot & ~hold_valid;
   assign store_new  = write_new & ~issue_new;
@@ -151,7 +154,12 @@ module line_buffers (
 
   read_not_refused: assert property (
     @(posedge clk) disable iff (!rst_n)
-    !(valid0 && column0[0] && read_enable && !ready_all)
+    !(read_request && !ready_all)
+  );
+
+  write_not_refused: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !((issue_hold || issue_new) && !ready_all)
   );
   /* verilator lint_on SYNCASYNCNET */
 

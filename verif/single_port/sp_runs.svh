@@ -59,6 +59,31 @@
   // Strip starts in mid-line
   task automatic run_strip_start();
     preload_buffers();
+
+    // Two strip starts in a row after an even column
+    start_case("small");
+    play_random_strip(2, 100, NO_GAPS);
+    play_random_strip(0, 0, NO_GAPS);
+    play_entries(1, input_count, NO_GAPS);
+
+    // Three after an even column
+    play_random_strip(1, 250, NO_GAPS);
+    play_random_strip(0, 0, NO_GAPS);
+    play_random_strip(0, 0, NO_GAPS);
+    play_entries(1, input_count, NO_GAPS);
+
+    // Two after an odd column
+    play_random_strip(3, 301, NO_GAPS);
+    play_random_strip(0, 0, NO_GAPS);
+    play_entries(1, input_count, NO_GAPS);
+
+    // The new strip stops short, so the old strip's lone even column stays visible
+    play_random_strip(3, 200, NO_GAPS);
+    play_random_strip(0, 0, NO_GAPS);
+    play_random_strip(0, 120, NO_GAPS);
+    idle_cycles(20);
+    check_buffers("after strip starts in a row behind column 200");
+
     start_case("small");
 
     // After even and odd columns, with 0 to 3 idle cycles before the strip start
