@@ -198,7 +198,7 @@ DR-14 to derivative DR-19.
      - The old strip accepts columns 98, 99 and 100, then two strips start in a row and run at full rate. Column 100 written alone, the first new strip's column 0 written alone and word 0 of the second new strip fall on three consecutive edges with reads on the first and the last, so the holding register is overwritten before its write.
      - medium
      - A waiting even column is replaced without a write when the next even column falls in its word, because that column overwrites the same half. A flush takes only an edge that is free anyway, so lone writes never put writes on three consecutive edges.
-     - ``make schedule-check`` in CI (0 of 1,594,320 sequences failing, 40,206 under the earlier rule); the assertion ``hold_not_overwritten``
+     - ``make schedule-check`` in CI (0 of 1,594,320 sequences failing, 40,206 under the earlier rule, and 0 of 43,046,718 sequences of up to 15 edges in one longer run); the own testbench's ``test=strip_start``, with two and three strip starts in a row, which the earlier RTL fails through the assertion ``hold_not_overwritten``
 
 The review did not cover whether the macro holds ``A_DOUT`` through a write beyond the
 kit's model, power and IR drop on the smaller die, the clock tree with 18 SRAM clock pins,

@@ -5,8 +5,9 @@ These notes are for the chip top that places ``edge_smoother``. The block is one
 macro of 2162.88 x 1096.20 um with nine SRAMs inside, supplied on TopMetal1 and clocked by
 ``clk`` and ``pclk``. It comes in three revisions with the same outline and pins: the
 115 MHz base, the 120 MHz ECO and the 130 MHz ECO. The abstract of the 130 MHz revision
-differs from the other two only in the antenna gate areas of some ``sr_`` pins. The ports
-and registers are described in the interface specification, the function and budgets in
+differs from the other two only in the antenna gate areas of some ``sr_`` pins. A
+single-port derivative with the same ports on a smaller outline (1951.20 x 990.36 um) is
+described in its own section below. The ports and registers are described in the interface specification, the function and budgets in
 the specification.
 
 Hand-off views
@@ -14,7 +15,8 @@ Hand-off views
 
 ``make views`` writes the views of the three revisions from their routed databases, under
 ``build/views/base`` (8.695 ns), ``build/views/eco`` (8.333 ns) and ``build/views/eco130``
-(7.692 ns). Each file is written by one tool session, and each corner's model and each
+(7.692 ns), and those of the single-port derivative under ``build/views/single_port``
+(section below). Each file is written by one tool session, and each corner's model and each
 mode's constraints by a session of their own, because with several corners loaded a model
 of the fast corner takes the slow clock-to-output.
 
@@ -365,6 +367,104 @@ Scan and BIST
 In both test modes the reset ports reach the flops directly. BIST gives direct access to
 all nine macros through the ``bist_`` ports in functional mode, with a read latency of three
 ``clk`` cycles. The interface specification gives the sequence.
+
+Single-port derivative
+----------------------
+
+The derivative ``edge_smoother_single_port`` has the base's ports, port budgets, clocks,
+resets, software sequence, scan modes and BIST interface, and signs off at 115 MHz. Only its
+outline, pin positions, supply straps and timing models differ. ``make views`` writes its
+views under ``build/views/single_port`` with the same file names as the revisions above,
+from ``build/flow-sp/6_final.odb``. Its abstract and pin order are committed as
+``views/edge_smoother_single_port.lef`` and ``views/edge_smoother_single_port.pins``, and
+its sign-off holds them equal to the built ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivative
+     - base
+   * - die
+     - 1951.20 x 990.36 um
+     - 2162.88 x 1096.20 um
+   * - ``sr_`` pins, west, Metal3
+     - y = 726.18 to 821.94
+     - y = 771.12 to 834.96
+   * - ``vm_`` pins, east, Metal3
+     - y = 459.90 to 512.82, 1.26 um apart, in the gap between the pulse-table pairs
+     - y = 240.66 to 840.42
+   * - south field, Metal2 and Metal4
+     - x = 1651.20 to 1914.24, same groups and order, ``clk`` at 1794.24 and ``pclk`` at 1803.84
+     - x = 1452.96 to 1607.04
+   * - ``VDD`` straps, TopMetal1
+     - 25, first at x = 83.16, 75.6 um pitch
+     - 28
+   * - ``VSS`` straps, TopMetal1
+     - 26, first at x = 45.36, 75.6 um pitch
+     - 28
+
+The ``vm_`` pins are closer than in the base because they sit between the pulse tables,
+next to the output registers, so the top should fan them out on Metal3 and Metal5 before
+it turns them. The supply feed requirement is the base's (TopMetal2 straps of each net at
+most 200 um apart across every block strap). Sign-off feeds the derivative at those
+crossings (``signoff/power_feed_single_port.toml``).
+
+.. list-table:: Clock arrivals of the derivative from the pin, in ns, flow's clock report
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers, mean
+     - registers, minimum
+     - registers, maximum
+     - SRAM clock pins, mean
+   * - ``clk``
+     - slow
+     - 2.082
+     - 1.866
+     - 2.396
+     - 1.190
+   * - ``clk``
+     - typ
+     - 1.357
+     - 1.225
+     - 1.567
+     - 0.783
+   * - ``clk``
+     - fast
+     - 0.951
+     - 0.855
+     - 1.102
+     - 0.561
+   * - ``pclk``
+     - slow
+     - 0.772
+     - 0.734
+     - 0.825
+     -
+   * - ``pclk``
+     - typ
+     - 0.498
+     - 0.470
+     - 0.538
+     -
+   * - ``pclk``
+     - fast
+     - 0.343
+     - 0.325
+     - 0.369
+     -
+
+The ``clk`` tree is about 0.26 ns longer than the base's at the slow corner, with 3,635
+registers on it, so the top must balance against the derivative's own Liberty models
+rather than the base's.
+
+In BIST the derivative's line buffers and tag buffer look as in the base (512x32 and
+512x16), so a BIST program for the base runs unchanged. In functional use the buffers differ
+in one respect that the top cannot see at the ports: columns 0 and 1 of a strip's first line
+take an undefined word as their context, which feeds no output (specification, single-port
+derivative).
 
 The port timing tables below were written from the development views of the 130 MHz round
 (``build/views-130dev``). The release 1.1 run's ``make port-timing`` wrote the same file.

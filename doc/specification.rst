@@ -1328,15 +1328,15 @@ specification's section "BIST" states for the base. The guard cycles around a ch
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The floorplan run (``make sp-floorplan``) measures 369,858 um2 of standard cells with scan
-flops and 603,448 um2 of macros. At 53%, the core needs (369,858 + 603,448) / 0.53 =
-1,836,427 um2. A 2:1 rectangle of that area is 958.2 um high, which rounds up to 254 rows of
+The floorplan run (``make sp-floorplan``, commit 0c9fc3a) measures 369,555 um2 of standard
+cells with scan flops and 603,448 um2 of macros. At 53%, the core needs
+(369,555 + 603,448) / 0.53 = 1,835,855 um2. A 2:1 rectangle of that area is 958.1 um high, which rounds up to 254 rows of
 3.78 um, or 960.12 um. Twice that on the 0.48 um grid is 1920.48 um. With the base's margins
 of 15.36 um west and east and 15.12 um south and north, the die is 1951.20 x 990.36 um
 (1,932,390 um2), under the specification's 1,950,000 um2 and 18% below the base's 2.371 mm2.
 The plan's estimate was 0.35 mm2 of cells and a 1.88 mm2 die. Trial synthesis (``make
-sp-synth``) gives 17,394 logic cells (the base has 16,328) and 3,713 flops. The line-buffer
-unit grows from 315 to 1,363 cells for the half, holding and select logic.
+sp-synth``) gives 17,377 logic cells (the base has 16,328) and 3,713 flops. The line-buffer
+unit grows from 315 to 1,344 cells for the half, holding and select logic.
 
 .. code-block:: text
 
@@ -1377,6 +1377,12 @@ logic north of it, below the table block. Its 187 pins span 263 um (x = 1651.20 
 including the clearance of ``clk`` and ``pclk``. The macros are placed by name pattern and
 the pin windows follow from the macro positions, so the same pin script serves both levels.
 
+.. image:: ../runs/single_port_layout_units.png
+   :width: 100%
+
+The picture shows the routed derivative's standard cells coloured by unit
+(``make sp-placement-picture``).
+
 The derivative's five single-port buffers have two clock pins each (``A_CLK`` and
 ``A_BIST_CLK``), so 18 SRAM clock pins hang on the early branch instead of the base's 28.
 
@@ -1412,6 +1418,6 @@ margin even with the select in its path. The E1 registers still sit beside the m
 because the clock-to-output grows with load.
 
 Placement (``make sp-place``) at the slow corner with ideal clocks gives a worst setup slack
-of +0.985 ns at 8.695 ns. Timed at 8.333 ns for comparison with the base's 120 MHz budgets,
-the line-buffer read has 1.688 ns of slack and the pulse-table read 0.740 ns. Routed and
-sign-off figures of the derivative are added here when those runs exist.
+of +1.017 ns at 8.695 ns. Timed at 8.333 ns for comparison with the base's 120 MHz budgets,
+the line-buffer read has 1.704 ns of slack and the pulse-table read 0.735 ns. The routed
+figures are in the record of the derivative's runs.

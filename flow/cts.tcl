@@ -34,6 +34,54 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100
 
+# Tree buffers over the fanout limit. The builder's H-tree can give a gate's root buffer 16
+# branches (in the derivative, one gradient engine's stage-5 gate). A twin of that buffer, fed
+# from the same net and placed amid its half of the loads, takes the eastern half, so the
+# depth of the branch stays the same.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver $iterm
+        } elseif {[$iterm getIoType] eq "INPUT"} {
+            lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+        }
+    }
+    if {[llength $loads] <= 8 || $driver eq {}} {
+        continue
+    }
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    set loads [lsort -integer -index 0 $loads]
+    set half [expr {[llength $loads] / 2}]
+    set twin [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_twin]
+    set twin_net [odb::dbNet_create $block [$net getName]_twin]
+    $twin_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $twin_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    set x 0
+    set y 0
+    foreach load [lrange $loads $half end] {
+        set iterm [lindex $load 1]
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    set count [expr {[llength $loads] - $half}]
+    $twin setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect $input
+    [$twin findITerm X] connect $twin_net
+    puts "clock buffer [$buffer getName]: [llength $loads] loads, $count moved to [$twin getName]"
+}
+
 # SRAM branch root beside the clk pin, fed from the port net ahead of the register tree
 set sram_net [odb::dbNet_create $block sram_clk]
 $sram_net setSigType CLOCK

@@ -8,11 +8,21 @@ design = "designs/edge_smoother_single_port.json"
 [vars]
 stage = "6_final"
 flow = "build/flow-sp"
+views = "build/views"
 
 [files]
 synth = "$flow/synth.v"
 odb = "$flow/$stage.odb"
 gds = "$flow/6_final.gds"
+
+# Hand-off abstract and pin order, written by make views from the routed database
+[[rebuilt]]
+committed = "views/edge_smoother_single_port.lef"
+built = "$views/single_port/edge_smoother.lef"
+
+[[rebuilt]]
+committed = "views/edge_smoother_single_port.pins"
+built = "$views/single_port/edge_smoother.pins"
 
 # Modes
 [[mode]]
