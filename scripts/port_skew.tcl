@@ -141,8 +141,8 @@ foreach clock {clk pclk} {
 }
 
 # SRAM clock pins, reported only
-if {[llength $sram_arrivals] != 28} {
-    error "[llength $sram_arrivals] SRAM clock pins on clk, not 28"
+if {[llength $sram_arrivals] != $::env(SRAM_CLOCK_PINS)} {
+    error "[llength $sram_arrivals] SRAM clock pins on clk, not $::env(SRAM_CLOCK_PINS)"
 }
 lassign [statistics $sram_arrivals] least mean most
 set line [format "%-6s %9d %8.3f %8.3f %8.3f  SRAM clock pins, mean %+.3f ns against the clk register mean" \

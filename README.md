@@ -8,7 +8,9 @@ edges per colorant plane at two scales, classifies them with the object tags,
 traps across colorants, thins text, and turns each colorant into a laser pulse
 code (8-bit width, 2-bit phase) by table lookup. One pixel per cycle, ten cycles
 of latency, nine SRAM macros, APB configuration on its own clock, full scan and
-SRAM BIST.
+SRAM BIST. A single-port derivative, `edge_smoother_single_port`, has the same function and
+ports on an outline 18% smaller, with the line and tag buffers on single-port macros that
+hold two columns per word.
 
 ![Routed layout](runs/layout_final.png)
 
