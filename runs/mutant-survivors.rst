@@ -217,3 +217,34 @@ Coverage on the new bench (``signoff run ... --only lock,design,coverage``) pass
 the new power-on sequence, because the routed database was being rebuilt at the time. The
 sensitivity figures above come from a model emulation of the listed bit faults, not from
 signoff.
+
+Single-port derivative
+----------------------
+
+The derivative's draw (``signoff run signoff/edge_smoother_single_port.toml --only
+lock,design,bench,coverage,mutants``) was first run with the locked bench alone, at commit
+9b99745. It left three survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - why it survived
+     - answer
+   * - ``u_line_buffer0.bist_mask[42]`` stuck at 1 (``sram_pair``)
+     - a BIST write to an odd half also writes the even bit beside it with the same data, and
+       the locked BIST run never writes the two halves of one word with different data
+     - the own bench's ``bist`` run writes each half alone and reads the other back
+   * - ``write_pair`` stuck at 1 as the condition of a full mask (``line_buffers``)
+     - a lone column is written with both halves, which only shows in a buffer word next to
+       a strip break, and only after that word is read for output or by BIST
+     - the own bench's read-back of every defined buffer word after strip starts, disables
+       and line-length errors
+   * - ``u_bist_mux.read_capture`` never reset
+     - as in the base (above)
+     - none, not observable
+
+With the own bench in the configuration the same draw leaves only the ``read_capture``
+survivor (runs at 0c9fc3a and in the release 1.2 run at 5235b12): 96.7% of all mutants and
+100% of the control mutants are caught, and 90% of all mutants by the locked bench alone,
+which is what a release counts.

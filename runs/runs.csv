@@ -25,3 +25,10 @@ eco130-dev1,25e27ce,ECO round 2 (routed),0.064,0.000,0.041,,0,434326,"earlier st
 eco130-dev2,25e27ce,ECO round 2 (routed),0.166,0.000,0.041,,0,434458,"gates out, 12 trunk repeaters to buf_8, setup margin 0.25: 59 cells changed (0.25%), frozen counts 108 nets rerouted; all checks but record pass; own checks pass; rerun at 0da79f9 byte-identical"
 ci-fresh-clone-1.1,0da79f9,placement,,,,,,,".ci/run in a fresh clone with empty HOME: exit 0 in 6 min 3 s"
 release-1.1,0da79f9,sign-off,0.166,0.000,0.041,0,0,434458,"make signoff from a clean clone with --record: base PASS (29), 120 MHz PASS (31), 130 MHz PASS (31, setup 0.166, hold 0.041 ns at 7.692); --release PASS on all three (30, 32, 32); own checks pass; rounds byte-identical to the working runs; 68 min + 9 min"
+single-port-trial,9b99745,placement,0.985,0.000,,0,,995718,"derivative: 17,394 logic cells; 369,858 um2 of cells with scan; core 1920.48 x 960.12 um at 53%; slow corner, ideal clocks, 8.695 ns; line-buffer read 1.688 ns and pulse-table read 0.740 ns at 8.333 ns"
+single-port-route1,9b99745,sign-off (routed),,,,0,,,"derivative: electrical fails on a clock buffer driving 16 loads and a pulse-table output at 68.98 fF (limit 64)"
+single-port-route2,3979944,sign-off (routed),-0.157,,-0.003,0,0,,"derivative after the holding-register fix: A_MEN path from bist_request through the guards and schedule -0.157 ns; bist_wdata[10] hold -2.8 ps at fast; pulse-table output 69.21 fF"
+single-port-route3,0c9fc3a,sign-off (routed),,,,0,0,,"derivative, schedule free of the guards, cap margin 45, hold margin 0.15: slack and capacitance pass; clock buffer fanout 16 again"
+single-port-route4,2766b72,sign-off (routed),0.631,0.000,0.015,0,0,499659,"derivative with the clock-buffer twin: 30 checks pass, record open until --record; own checks pass; power 24.3 mW, IR 0.76 mV"
+ci-fresh-clone-1.2-candidate,2766b72,placement,,,,,,,".ci/run in a fresh clone with empty HOME, base and derivative: exit 0 in 12 min 55 s"
+release-1.2,5235b12,sign-off,0.631,0.000,0.015,0,0,499659,"make signoff from a clean clone with --record: base PASS (29), 120 MHz PASS (31), 130 MHz PASS (31), derivative PASS (30); --release PASS on all four (30, 32, 32, 31); own checks pass; base and rounds byte-identical to release 1.1; 104 min + 15 min"

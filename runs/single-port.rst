@@ -121,3 +121,59 @@ enumerates every input sequence of up to 15 edges (43,046,718 sequences, 0 faili
 check fails on the earlier rule (40,206 of 1,594,320 sequences of up to 12 edges) and on a
 schedule that reads word 0 after each strip start (325,496), which is why the first two
 columns of a strip read an undefined word.
+
+Routed and signed off
+---------------------
+
+The fourth routed run (commit 2766b72, ``make sp-gds`` then ``signoff run
+signoff/edge_smoother_single_port.toml``) passed every check but ``record``, which needs the
+first ``--record`` run. Its figures, slow / typ / fast:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivative
+     - base (release 1.1)
+   * - setup slack, func
+     - 0.631 / 2.403 / 3.236 ns
+     - 0.439 / 2.109 / 3.047 ns
+   * - setup slack, shift and capture
+     - 6.782 / 7.282 / 7.550 ns
+     - 6.846 / 7.320 / 7.570 ns
+   * - hold slack, every mode
+     - 0.099 / 0.056 / 0.015 ns
+     - 0.029 / 0.027 / 0.011 ns
+   * - standard-cell area, utilization
+     - 499,659 um2, 59.8%
+     - 434,776 um2, 57.5%
+   * - wire length
+     - 1.59 m
+     - 1.42 m
+   * - power on the workload (SRAMs, clock)
+     - 24.3 mW (5.8, 11.2)
+     - 32.5 mW (16.2, 9.9)
+   * - static IR drop
+     - 0.76 mV (0.063%)
+     - 0.97 mV (0.081%)
+   * - clock latency, skew (sign-off)
+     - 2.135 ns, 0.546 ns
+     - 0.528 ns skew
+
+The worst setup path is the BIST request into the enable of a clock gate in the APB
+registers (0.631 ns). Timed in a session of our own on sign-off's slow-corner
+parasitics, the line-buffer read into ``line_data1[112]`` has 2.437 ns, close to the 2.47 ns
+of the budget, the tag-buffer read 2.861 ns and the pulse-table read into ``vm_data[39]``
+1.613 ns (derivative DR-16 and DR-18). The worst hold is 15 ps at the fast corner on the BIST
+data inputs (``bist_wdata[8]``). The SRAM clock pins arrive 0.89 ns ahead of the register
+mean at the slow corner, against about 0.7 ns in the base.
+
+The derivative's own checks pass on this database (``make sp-own-checks``): scan shift
+through all nine chains (454 to 457 flops on ``clk``, 78 on ``pclk``) at placement and
+routed, four-state runs on the RTL, the synthesized and the routed netlists, port registers
+within 0.300 ns of the mean at three corners (worst 0.218 ns at slow, ``line_data1[115]``
+to ``scan_out[0]``), no TopMetal2 spacing marker, and a worst current density of 16.5% of
+the kit's limit on a Metal1 rail.
+
+Not run on the derivative: flat timing at a chip top and the stricter antenna deck (no
+chip top here), and metal density, as for the base.

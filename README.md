@@ -14,41 +14,54 @@ hold two columns per word.
 
 ![Routed layout](runs/layout_final.png)
 
-**Release 1.1** is commit 0da79f9. Built by `make signoff` from a clean checkout of that
-commit, the 115 MHz base, the 120 MHz ECO revision and the 130 MHz ECO revision all give
-**SIGNOFF PASS** from the installed `signoff` command, and `signoff run --release` passes on
-all three. The project's own checks pass on the three databases. The figures below come
-from that run (`runs/release-1.1.rst`), and `runs/signoff.csv` was recorded by it. Release
-1.0 (commit e701f4f, two revisions) is described in `runs/release-1.0.rst`.
+**Release 1.2** is commit 5235b12. Built by `make signoff` from a clean checkout of that
+commit, the 115 MHz base, the 120 MHz ECO revision, the 130 MHz ECO revision and the
+single-port derivative all give **SIGNOFF PASS** from the installed `signoff` command, and
+`signoff run --release` passes on all four. The project's own checks pass on the four
+databases, and the base's and both ECO rounds' databases, DEFs and netlists are
+byte-identical to release 1.1's. The figures below come from that run
+(`runs/release-1.2.rst`), and `runs/signoff.csv` was recorded by it. Releases 1.1 (commit
+0da79f9) and 1.0 (commit e701f4f) are described in `runs/release-1.1.rst` and
+`runs/release-1.0.rst`.
 
 ## Targets and results
 
-| target | specification | base, 115 MHz | ECO, 120 MHz | ECO, 130 MHz |
-|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (29 checks), release PASS (30) | PASS (31 checks), release PASS (32) | PASS (31 checks), release PASS (32) |
-| core clock period | 8.695, 8.333, 7.692 ns | 8.695 ns | 8.333 ns | 7.692 ns |
-| setup slack, func, slow / typ / fast | >= 0 | 0.439 / 2.109 / 3.047 ns | 0.077 / 1.747 / 2.685 ns | 0.166 / 1.705 / 2.430 ns |
-| hold slack, worst of func, shift, capture, slow / typ / fast | >= 0 (ECO: 30 ps target) | 0.029 / 0.027 / 0.011 ns | 0.241 / 0.114 / 0.041 ns | 0.241 / 0.114 / 0.041 ns |
-| shift and capture setup, slow | >= 0 | 6.846 ns | 6.846 ns | 6.538 ns (crossing bound 7.692 ns) |
-| APB clock | 50 MHz, asynchronous | met (in the func slack above) | met | met |
-| throughput in a strip | >= 990 per 1000 cycles | 992 | 992 | 992 |
-| latency | <= 12 cycles | 10 in every bench run | 10 | 10 |
-| standard cells changed since the base | <= 4% | | 1 hold buffer added (0.00%), 5 nets rerouted | 59 (0.25%): 37 removed, 9 added, 13 resized; 108 nets rerouted |
-| port registers against the mean clock arrival | 300 ps | 0.271 ns (sign-off), 0.192 ns worst (own check, slow) | 0.271 ns | 0.271 ns |
-| static IR drop, fed from TopMetal2 every 200 um | 3% (block's share 1%) | 0.081% (0.97 mV) | 0.084% (1.01 mV) | 0.090% (1.08 mV) |
-| worst supply current density | kit's limits | 17.0% of the limit (Metal1), other layers under 1.5% | 17.8% (Metal1) | 19.3% (Metal1) |
-| power on the workload | about 110 mW estimated | 32.5 mW (SRAMs 16.2, clock 9.9) | 33.2 mW | 37.9 mW |
-| outline | at most 2,371,000 um2, fixed at RTL freeze | die 2162.88 x 1096.20 um (2,370,949 um2), 57.5% routed | same | same |
-| south pin field | spread, grouped, clocks clear | x = 1452.96 to 1607.04 um, 0.48 or 0.96 um steps, clocks 2.88 um clear | same | same |
-| routing | Metal1 to Metal5, no TopMetal2 | 0 overflow, 0 router markers, 0 TopMetal2 shapes | same | same |
-| DRC, LVS, antennas | clean, no waiver | 0 markers, clean, clean | 0 markers, clean, clean | 0 markers, clean, clean |
-| logic cells | about 17,000 after trial synthesis (ceiling 34,000) | 16,328 at GRAD_PLANES = 4 | same logic | same logic |
-| coverage, mutants | 90% lines and branches; mutant bars | 100% lines and branches; 93.3% of mutants caught | same | same |
+| target | specification | base, 115 MHz | ECO, 120 MHz | ECO, 130 MHz | single-port derivative, 115 MHz |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS (29 checks), release PASS (30) | PASS (31 checks), release PASS (32) | PASS (31 checks), release PASS (32) | PASS (30 checks), release PASS (31) |
+| core clock period | 8.695, 8.333, 7.692 ns | 8.695 ns | 8.333 ns | 7.692 ns | 8.695 ns |
+| setup slack, func, slow / typ / fast | >= 0 | 0.439 / 2.109 / 3.047 ns | 0.077 / 1.747 / 2.685 ns | 0.166 / 1.705 / 2.430 ns | 0.631 / 2.403 / 3.236 ns |
+| hold slack, worst of func, shift, capture, slow / typ / fast | >= 0 (ECO: 30 ps target) | 0.029 / 0.027 / 0.011 ns | 0.241 / 0.114 / 0.041 ns | 0.241 / 0.114 / 0.041 ns | 0.099 / 0.056 / 0.015 ns |
+| shift and capture setup, slow | >= 0 | 6.846 ns | 6.846 ns | 6.538 ns (crossing bound 7.692 ns) | 6.782 ns |
+| APB clock | 50 MHz, asynchronous | met (in the func slack above) | met | met | met |
+| throughput in a strip | >= 990 per 1000 cycles | 992 | 992 | 992 | 992 |
+| latency | <= 12 cycles | 10 in every bench run | 10 | 10 | 10 in every bench run |
+| standard cells changed since the base | <= 4% | | 1 hold buffer added (0.00%), 5 nets rerouted | 59 (0.25%): 37 removed, 9 added, 13 resized; 108 nets rerouted | a level of its own |
+| port registers against the mean clock arrival | 300 ps | 0.271 ns (sign-off), 0.192 ns worst (own check, slow) | 0.271 ns | 0.271 ns | 0.331 ns (sign-off, with macros), 0.218 ns worst (own check, slow) |
+| static IR drop, fed from TopMetal2 every 200 um | 3% (block's share 1%) | 0.081% (0.97 mV) | 0.084% (1.01 mV) | 0.090% (1.08 mV) | 0.063% (0.76 mV) |
+| worst supply current density | kit's limits | 17.0% of the limit (Metal1), other layers under 1.5% | 17.8% (Metal1) | 19.3% (Metal1) | 16.5% (Metal1) |
+| power on the workload | about 110 mW estimated | 32.5 mW (SRAMs 16.2, clock 9.9) | 33.2 mW | 37.9 mW | 24.3 mW (SRAMs 5.8, clock 11.2) |
+| outline | at most 2,371,000 um2, fixed at RTL freeze | die 2162.88 x 1096.20 um (2,370,949 um2), 57.5% routed | same | same | at most 1,950,000 um2: die 1951.20 x 990.36 um (1,932,390 um2), 59.8% routed |
+| south pin field | spread, grouped, clocks clear | x = 1452.96 to 1607.04 um, 0.48 or 0.96 um steps, clocks 2.88 um clear | same | same | x = 1651.20 to 1914.24 um, same groups and clearances |
+| routing | Metal1 to Metal5, no TopMetal2 | 0 overflow, 0 router markers, 0 TopMetal2 shapes | same | same | same |
+| DRC, LVS, antennas | clean, no waiver | 0 markers, clean, clean | 0 markers, clean, clean | 0 markers, clean, clean | 0 markers, clean, clean |
+| logic cells | about 17,000 after trial synthesis (ceiling 34,000) | 16,328 at GRAD_PLANES = 4 | same logic | same logic | 17,377 (ceiling 35,000) |
+| coverage, mutants | 90% lines and branches; mutant bars | 100% lines and branches; 93.3% of mutants caught | same | same | 100% lines and branches; 96.7% of mutants caught with its own bench, 90% by the locked bench alone |
 
 The requirements' 31,000 cells was an estimate made before trial synthesis. The
 specification's ceiling is now twice the 16,907 cells of trial synthesis (34,000), and the
-outline is the one fixed at RTL freeze. Run time of the release: 68 minutes for `make signoff`
-on 8 threads (ECO rounds on 4), then 9 minutes for the three release runs side by side.
+outline is the one fixed at RTL freeze. Run time of release 1.2: 104 minutes for `make
+signoff` on 8 threads (ECO rounds on 4), then 15 minutes for the four release runs side by
+side.
+
+The single-port derivative (`runs/single-port.rst`) keeps the base's function, ports,
+clocks, budgets, latency and BIST view, with the four line buffers and the tag buffer on
+single-port macros that hold columns 2k and 2k+1 in one word, bit-interleaved. Each buffer
+reads a word once per two columns, and a write that meets a read waits one edge in a
+holding register. Its macros take 0.603 mm2 instead of 0.872 mm2, its die is 18% smaller
+and its power on the workload 25% lower. The line-buffer read has 2.437 ns of slack at
+115 MHz (timed in a session of our own on sign-off's slow-corner parasitics), where the two-port read left the base's faster
+revisions their least margin.
 
 The 130 MHz revision is a second ECO round on the routed 120 MHz round (`runs/eco-130.rst`).
 At 7.692 ns the released 120 MHz database failed setup only on the strip-reader inputs
@@ -71,7 +84,10 @@ sign-off's parasitics (`runs/eco-round1.rst`); the 130 MHz ECO round with setup 
 to a passing end (`runs/eco-130.rst`); hand-off views of the three revisions
 (`doc/integration.rst`), with the full-footprint abstract and pin antenna areas
 (`runs/hand-off-views.rst`); the placement picture by unit (`runs/layout_units.png`, in
-the specification's floorplan section); releases 1.0 and 1.1.
+the specification's floorplan section); releases 1.0 and 1.1. The single-port derivative
+(`runs/single-port.rst`): its RTL under `rtl/single_port/` with the base's RTL unchanged,
+its own testbench and an exhaustive check of the buffer schedule (`verif/single_port/`),
+its floorplan, layout, sign-off, own checks, hand-off views and integration notes.
 
 Open and known weaknesses:
 
@@ -101,6 +117,28 @@ Open and known weaknesses:
   power-on sequence gives every clear an edge. Netlists clear on the level.
 - **Not run:** flat timing and the kit's stricter antenna deck at a chip top (there is no
   chip top here), and metal density, which sign-off does not check.
+- **Derivative: first columns of a strip.** Columns 0 and 1 of the line that a strip
+  start begins take whatever word the buffers read last as their context, where the base
+  reads its buffers (and leaves only a colliding column 0 undefined). That context feeds no
+  output, and every bench run gives the base's outputs, but one more word per buffer is
+  undefined than in the base. Reading word 0 after each strip start overruns the one
+  holding register, and a second one would push the die past its 1,950,000 um2 limit.
+- **Derivative: a waiting column at a core reset.** An even column is flushed alone at the
+  fourth edge after its acceptance when no partner follows. A core reset before then loses
+  it, as it loses the columns still in the pipeline.
+- **Derivative: the read port during a write.** The schedule relies on `A_DOUT` holding
+  its word through a write with `A_REN` low. The kit's model does so; the datasheet shows
+  it only in its timing diagram.
+- **Derivative: hold margin.** The derivative repairs hold with 0.15 ns to spare instead of
+  0.1 ns, after a 3 ps miss on a BIST data input, which added 1,107 delay buffers where its
+  first routing had 439. A margin on the port paths alone would need fewer.
+- **Derivative: `vm_` pins** sit 1.26 um apart in the 73 um gap between the pulse-table
+  pairs (integration notes).
+- **Derivative: repeated RTL.** Its `line_buffers` repeats the base's E1 and pixel
+  registers and its wrapper the base wrapper's BIST guard, because the base's RTL files
+  stay unchanged.
+- **Derivative: clock tree.** The tree builder gave one gated root buffer 16 branches; the
+  flow gives such a buffer a twin on the same net (`flow/cts.tcl`). No base net needs it.
 - `signoff/pending` is empty: nothing is waived.
 
 ## Use
@@ -113,11 +151,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's unit tests and the case-file check, sign-off's lock, design,
-bench, coverage and mutant checks on the RTL, the flow through global placement
-with its gates (flow checks, floorplan and scan check, `signoff run --early`), the
-scan shift on the placed netlist and the four-state runs. It took 6 minutes in a fresh
-clone with an empty HOME (commit 0da79f9, exit 0).
+It runs the model's unit tests and the case-file check, the derivative's schedule check,
+and for the base and the derivative each sign-off's lock, design, bench, coverage and
+mutant checks on the RTL, the flow through global placement with its gates (flow checks,
+floorplan and scan check, `signoff run --early`), the scan shift on the placed netlist and
+the four-state runs.
 
 `make signoff` rebuilds everything from a clean checkout: the base to GDS and its
 sign-off, the own checks (scan shift, four-state runs, port skew, TopMetal2 spacing, and
@@ -125,9 +163,14 @@ the supply current density as a measurement), ECO round 1 and its 120 MHz sign-o
 round 2 on round 1 and its 130 MHz sign-off, the hand-off views of the three revisions
 (`build/views/base`, `build/views/eco`, `build/views/eco130`: GDS, database, abstract LEF,
 pin order, netlist, Liberty and SPEF per corner, SDC per mode), the port timing table, and
-the own checks on both ECO databases. `make signoff SIGNOFF_FLAGS=--record` renews
+the own checks on both ECO databases, then the derivative: its flow to GDS, views,
+sign-off and own checks (`build/views/single_port`, `build/signoff-sp`,
+`build/checks-sp`). `make signoff SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`. Stage targets: `make synth`, `place`, `cts`, `route`, `final`, `gds`,
-`eco`, `eco130`, `views`, `port-timing`, `placement-picture`.
+`eco`, `eco130`, `views`, `port-timing`, `placement-picture`. The derivative's stages
+are the same targets with an `sp-` prefix (`make sp-synth`, `sp-place`, `sp-gds`), built in
+`build/flow-sp` from `designs/edge_smoother_single_port.json`; `make schedule-check`
+enumerates its buffer schedule.
 
 `build/` holds every result and is not committed.
 
@@ -142,4 +185,7 @@ the own checks on both ECO databases. `make signoff SIGNOFF_FLAGS=--record` rene
 - `views/edge_smoother.lef`, `views/edge_smoother_130.lef`, `views/edge_smoother.pins`:
   abstracts and pin order for the chip top, held equal to the built ones by the ECO
   sign-offs. The 130 MHz abstract differs only in the antenna gate areas of 35 `sr_` pins.
+  `views/edge_smoother_single_port.lef` and `.pins` are the derivative's, held by its
+  sign-off.
+- `verif/single_port/`: the derivative's own testbench and schedule check.
 - `runs/`: the run table and a record of each run that decided something.
