@@ -466,7 +466,8 @@ in one respect that the top cannot see at the ports: columns 0 and 1 of a strip'
 take an undefined word as their context, which feeds no output (specification, single-port
 derivative).
 
-The port timing tables below were written from the development views of the 130 MHz round
-(``build/views-130dev``). The release 1.1 run's ``make port-timing`` wrote the same file.
+The port timing tables below were written by ``make port-timing`` in the release 1.2 run,
+from the views of the three revisions and the derivative. The tables of the three revisions
+are the same as in release 1.1.
 
 .. include:: port_timing.rst

@@ -49,8 +49,8 @@ What was added
 --------------
 
 A new case, ``soft_edges``, played last in the features run. It holds 32 ramp patches
-whose gradient lies within 3 degrees of the 5x5 scale's vertical boundary (32 |gx| = 13
-|gy|, 67.9 degrees), in all four quadrants and in every colorant, so the 5x5 scale is
+whose gradient lies within 3 degrees of the 5x5 scale's vertical boundary (32 ``|gx|`` = 13
+``|gy|``, 67.9 degrees), in all four quadrants and in every colorant, so the 5x5 scale is
 selected and the direction group turns on a few units of ``ay5``. Below them are cones
 of every angle, then noisy joints between a magenta field and cyan or yellow fields,
 whose 3x3 maximum comes from mixed levels in one column (160 beside 96, for example).

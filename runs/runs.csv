@@ -32,3 +32,4 @@ single-port-route3,0c9fc3a,sign-off (routed),,,,0,0,,"derivative, schedule free 
 single-port-route4,2766b72,sign-off (routed),0.631,0.000,0.015,0,0,499659,"derivative with the clock-buffer twin: 30 checks pass, record open until --record; own checks pass; power 24.3 mW, IR 0.76 mV"
 ci-fresh-clone-1.2-candidate,2766b72,placement,,,,,,,".ci/run in a fresh clone with empty HOME, base and derivative: exit 0 in 12 min 55 s"
 release-1.2,5235b12,sign-off,0.631,0.000,0.015,0,0,499659,"make signoff from a clean clone with --record: base PASS (29), 120 MHz PASS (31), 130 MHz PASS (31), derivative PASS (30); --release PASS on all four (30, 32, 32, 31); own checks pass; base and rounds byte-identical to release 1.1; 104 min + 15 min"
+ci-fresh-clone-1.2,5548c84,placement,,,,,,,".ci/run in a fresh clone with empty HOME, base and derivative: exit 0 in 12 min 9 s"

@@ -60,8 +60,8 @@ single-port macros that hold columns 2k and 2k+1 in one word, bit-interleaved. E
 reads a word once per two columns, and a write that meets a read waits one edge in a
 holding register. Its macros take 0.603 mm2 instead of 0.872 mm2, its die is 18% smaller
 and its power on the workload 25% lower. The line-buffer read has 2.437 ns of slack at
-115 MHz (timed in a session of our own on sign-off's slow-corner parasitics), where the two-port read left the base's faster
-revisions their least margin.
+115 MHz, timed in a session of our own on sign-off's slow-corner parasitics. The two-port
+read is what leaves the base's faster revisions their least margin.
 
 The 130 MHz revision is a second ECO round on the routed 120 MHz round (`runs/eco-130.rst`).
 At 7.692 ns the released 120 MHz database failed setup only on the strip-reader inputs
@@ -74,7 +74,9 @@ for the 30 ps hold target. The worst setup path is then the line-buffer read int
 ## Status
 
 RTL freeze is declared at commit 2ca2611. From then on an RTL change needs a reason
-from a report, a review or a failing test, written in its commit. No RTL has changed since.
+from a report, a review or a failing test, written in its commit. No RTL of the base has
+changed since. The derivative's RTL is new, under `rtl/single_port/`, and its changes after
+its first landing name the run or check that called for them.
 
 Closed: specification, interface and review table; reference model and cases; RTL;
 testbench with coverage and mutants; constraints by mode; synthesis, scan, floorplan with
@@ -155,7 +157,8 @@ It runs the model's unit tests and the case-file check, the derivative's schedul
 and for the base and the derivative each sign-off's lock, design, bench, coverage and
 mutant checks on the RTL, the flow through global placement with its gates (flow checks,
 floorplan and scan check, `signoff run --early`), the scan shift on the placed netlist and
-the four-state runs.
+the four-state runs. It took 12 minutes in a fresh clone with an empty HOME (commit 5548c84,
+exit 0).
 
 `make signoff` rebuilds everything from a clean checkout: the base to GDS and its
 sign-off, the own checks (scan shift, four-state runs, port skew, TopMetal2 spacing, and
