@@ -106,3 +106,9 @@ max = 12
 [[goal]]
 figure = "die_area_um2"
 max = 1950000
+
+# Power on the workload at the typical corner: at least 9% under the 24.30 mW of the layout
+# released in 1.2
+[[goal]]
+figure = "power_mw"
+max = 22.0
