@@ -185,6 +185,7 @@ include tb/bench.mk
 include scripts/checks.mk
 include eco/eco.mk
 include views/views.mk
+include verif/grad_planes/grad_planes.mk
 
 SIGNOFF_THREADS ?= 4
 
@@ -202,7 +203,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_THREADS) --out $(FUNCTION_OUT)
 
-ci: model-test schedule-check signoff-function ci-flow sp-signoff-function sp-ci-flow
+ci: model-test schedule-check signoff-function grad-planes ci-flow sp-signoff-function sp-ci-flow
 
 # Access schedule of the derivative's single-port buffers, every input sequence up to 12 edges
 schedule-check:
