@@ -20,9 +20,10 @@ SIGNOFF_CONFIG   := signoff/edge_smoother_single_port.toml
 EARLY_OUT        := build/signoff-sp-early
 PICTURES         := runs/single_port_layout
 SRAM_CLOCK_PINS  := 18
-CAP_MARGIN       := 45
-HOLD_MARGIN      := 0.15
-export CAP_MARGIN HOLD_MARGIN
+CTS_SCRIPT       := flow/cts_single_port.tcl
+FINAL_STAGE      := 6_hold
+HOLD_AT_CTS      := 0
+export HOLD_AT_CTS
 FUNCTION_OUT     := build/signoff-sp-function
 CHECKS_OUT       ?= build/checks-sp
 IR_FOLDER        ?= build/signoff-sp/ir
@@ -34,6 +35,8 @@ SIGNOFF_CONFIG   := signoff/edge_smoother.toml
 EARLY_OUT        := build/signoff-early
 PICTURES         := runs/layout
 SRAM_CLOCK_PINS  := 28
+CTS_SCRIPT       := flow/cts.tcl
+FINAL_STAGE      := 6_final
 FUNCTION_OUT     := build/signoff-function
 else
 $(error unknown LEVEL $(LEVEL): base or single_port)
@@ -61,12 +64,16 @@ $(STAMPS)/%.sha: % FORCE
 	@mkdir -p $(dir $@)
 	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
 
+$(STAMPS)/cts_settings.sha: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(HOLD_AT_CTS)" | cmp -s - $@ || echo "$(HOLD_AT_CTS)" > $@
+
 $(STAMPS)/settings.sha: FORCE
 	@mkdir -p $(dir $@)
 	@echo "$(GRAD_PLANES) $(CLK_PERIOD) $(CORE_UTILIZATION) $(PLACE_DENSITY) $(RTL_FILES)" | cmp -s - $@ || \
 	    echo "$(GRAD_PLANES) $(CLK_PERIOD) $(CORE_UTILIZATION) $(PLACE_DENSITY) $(RTL_FILES)" > $@
 
-.PHONY: model-test test signoff-function FORCE synth floorplan pdn place cts clock-report global-route route final gds image-final placement-picture signoff report flow-checks early check-floorplan ci-flow ci clean-flow
+.PHONY: model-test test signoff-function FORCE synth floorplan pdn place cts clock-report global-route route final gds image-final placement-picture clock-picture power-breakdown power-estimate signoff report flow-checks early check-floorplan ci-flow ci clean-flow
 
 # Synthesis
 synth: $(FLOW_OUT)/synth.v
@@ -99,14 +106,14 @@ $(FLOW_OUT)/4_place.odb: $(call stamp,$(FLOW_OUT)/3_pdn.odb flow/place.tcl) $(FL
 # Clock tree, after the placement gate
 cts: $(FLOW_OUT)/5_cts.odb
 
-$(FLOW_OUT)/5_1_cts_registers.odb: $(call stamp,$(FLOW_OUT)/4_place.odb flow/cts.tcl) $(FLOW_COMMON)
-	$(OPENROAD) flow/cts.tcl > $(LOGS)/5_1_cts.log 2>&1 || (tail -20 $(LOGS)/5_1_cts.log; exit 1)
+$(FLOW_OUT)/5_1_cts_registers.odb: $(call stamp,$(FLOW_OUT)/4_place.odb $(CTS_SCRIPT)) $(FLOW_COMMON)
+	$(OPENROAD) $(CTS_SCRIPT) > $(LOGS)/5_1_cts.log 2>&1 || (tail -20 $(LOGS)/5_1_cts.log; exit 1)
 
-$(FLOW_OUT)/5_cts.odb: $(call stamp,$(FLOW_OUT)/5_1_cts_registers.odb flow/cts_sram.tcl) $(FLOW_COMMON)
+$(FLOW_OUT)/5_cts.odb: $(call stamp,$(FLOW_OUT)/5_1_cts_registers.odb flow/cts_sram.tcl) $(FLOW_COMMON) $(STAMPS)/cts_settings.sha
 	$(OPENROAD) flow/cts_sram.tcl > $(LOGS)/5_2_cts.log 2>&1 || (tail -20 $(LOGS)/5_2_cts.log; exit 1)
 
 # Clock arrivals at every corner: register spread, SRAM branch, port registers within 300 ps of the mean
-CLOCK_STAGE ?= 6_final
+CLOCK_STAGE ?= $(FINAL_STAGE)
 
 clock-report: $(FLOW_OUT)/$(CLOCK_STAGE).odb
 	@for corner in slow typ fast; do \
@@ -118,8 +125,8 @@ clock-report: $(FLOW_OUT)/$(CLOCK_STAGE).odb
 # Global route with repair and antenna diodes, fill and detailed route, final database, GDS
 global-route: $(FLOW_OUT)/5_3_global_route.odb
 route: $(FLOW_OUT)/5_4_route.odb
-final: $(FLOW_OUT)/6_final.odb
-gds: $(FLOW_OUT)/6_final.gds
+final: $(FLOW_OUT)/$(FINAL_STAGE).odb
+gds: $(FLOW_OUT)/$(FINAL_STAGE).gds
 
 $(FLOW_OUT)/5_3_global_route.odb: $(call stamp,$(FLOW_OUT)/5_cts.odb flow/global_route.tcl) $(FLOW_COMMON)
 	$(OPENROAD) flow/global_route.tcl > $(LOGS)/5_3_global_route.log 2>&1 || (tail -20 $(LOGS)/5_3_global_route.log; exit 1)
@@ -132,9 +139,25 @@ $(FLOW_OUT)/5_4_route.odb: $(call stamp,$(FLOW_OUT)/5_3_global_route.odb flow/ro
 $(FLOW_OUT)/6_final.odb: $(call stamp,$(FLOW_OUT)/5_4_route.odb flow/final.tcl) $(FLOW_COMMON)
 	$(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
 
-$(FLOW_OUT)/6_final.gds: $(call stamp,$(FLOW_OUT)/6_final.odb flow/gds.py)
-	klayout -b -r flow/gds.py -rd def_file=$(FLOW_OUT)/6_final.def -rd gds_file=$@ > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+$(FLOW_OUT)/$(FINAL_STAGE).gds: $(call stamp,$(FLOW_OUT)/$(FINAL_STAGE).odb flow/gds.py)
+	klayout -b -r flow/gds.py -rd def_file=$(FLOW_OUT)/$(FINAL_STAGE).def -rd gds_file=$@ > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
 	@tail -1 $(LOGS)/6_gds.log
+
+# Hold round of the derivative on its routed database, with sign-off's extraction of it, as the
+# ECO rounds do. Global route repairs hold with the base's 0.1 ns margin, and this round mends
+# what the extraction leaves under 30 ps.
+HOLD_EXTRACT := build/signoff-sp-extract
+HOLD_SPEF    := $(addprefix $(HOLD_EXTRACT)/parasitics/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef)
+
+$(HOLD_SPEF) &: $(call stamp,$(FLOW_OUT)/6_final.odb)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D stage=6_final -j $(FLOW_THREADS) --out $(HOLD_EXTRACT)
+	@test -f $@
+
+$(FLOW_OUT)/6_hold.odb: $(call stamp,$(FLOW_OUT)/6_final.odb eco/round1.tcl views/parasitics.tcl $(HOLD_SPEF)) $(FLOW_COMMON)
+	ECO_START=$(FLOW_OUT)/6_final.odb ECO_PARASITICS=$(HOLD_EXTRACT)/parasitics ECO_ROUND=6_hold ECO_PERIOD=$(CLK_PERIOD) \
+	    ECO_MACROS="$(MACROS)" FLOW_THREADS=$(ECO_THREADS) \
+	    $(OPENROAD) eco/round1.tcl > $(LOGS)/6_hold.log 2>&1 || (tail -20 $(LOGS)/6_hold.log; exit 1)
+	@grep '^6_hold' $(LOGS)/6_hold.log
 
 # Timing at the slow corner, at the base period and at the ECO period
 REPORT_STAGE ?= 4_place
@@ -165,12 +188,34 @@ image: $(FLOW_OUT)/4_place.odb
 	klayout -b -r scripts/layout_image.py -rd def_file=$(FLOW_OUT)/4_place.def -rd image=$(PICTURES)_place.png -rd width=900
 
 # Routed layout picture
-image-final: $(FLOW_OUT)/6_final.odb
-	klayout -b -r scripts/layout_image.py -rd def_file=$(FLOW_OUT)/6_final.def -rd image=$(PICTURES)_final.png -rd width=800
+image-final: $(FLOW_OUT)/$(FINAL_STAGE).odb
+	klayout -b -r scripts/layout_image.py -rd def_file=$(FLOW_OUT)/$(FINAL_STAGE).def -rd image=$(PICTURES)_final.png -rd width=800
 
 # Placement of the routed base, standard cells coloured by unit
-placement-picture: $(FLOW_OUT)/6_final.odb
-	openroad -python -exit scripts/placement_picture.py --database $(FLOW_OUT)/6_final.odb --out $(PICTURES)_units.png
+placement-picture: $(FLOW_OUT)/$(FINAL_STAGE).odb
+	openroad -python -exit scripts/placement_picture.py --database $(FLOW_OUT)/$(FINAL_STAGE).odb --out $(PICTURES)_units.png
+
+# Clock tree drawn from the port, by level
+clock-picture: $(FLOW_OUT)/$(FINAL_STAGE).odb
+	openroad -python -exit scripts/clock_tree_picture.py --database $(FLOW_OUT)/$(FINAL_STAGE).odb --out $(PICTURES)_clock_tree.png
+
+# Power by part of the clock tree, repair cells and the rest: from a sign-off run's tables, or
+# estimated on a flow stage with that run's workload activity (POWER_STAGE=5_cts)
+POWER_SIGNOFF ?= build/signoff-sp
+POWER_LIBS     = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(wildcard $(POWER_SIGNOFF)/power/macro*.lib)
+
+power-breakdown:
+	POWER_LIBS="$(POWER_LIBS)" POWER_DB=$(POWER_SIGNOFF)/layout/final.odb \
+	    POWER_SPEF=$(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef POWER_INSTANCES=$(POWER_SIGNOFF)/power/instances.tsv \
+	    POWER_OUT=$(POWER_SIGNOFF)/power_breakdown.txt $(OPENROAD) scripts/power_breakdown.tcl > $(POWER_SIGNOFF)/power_breakdown.log 2>&1 || \
+	    { tail -5 $(POWER_SIGNOFF)/power_breakdown.log; exit 1; }
+	@cat $(POWER_SIGNOFF)/power_breakdown.txt
+
+power-estimate:
+	POWER_LIBS="$(POWER_LIBS)" POWER_DB=$(FLOW_OUT)/$(POWER_STAGE).odb POWER_SPEF=estimate \
+	    POWER_ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl POWER_OUT=$(FLOW_OUT)/reports/$(POWER_STAGE)_power.txt \
+	    $(OPENROAD) scripts/power_breakdown.tcl > $(LOGS)/$(POWER_STAGE)_power.log 2>&1 || { tail -5 $(LOGS)/$(POWER_STAGE)_power.log; exit 1; }
+	@head -20 $(FLOW_OUT)/reports/$(POWER_STAGE)_power.txt
 
 # Targets of the single-port derivative: make sp-place, sp-gds and so on
 sp-%:
@@ -245,4 +290,5 @@ eco130-own-checks:
 
 clean-flow:
 	rm -rf $(FLOW_OUT)/stamps $(FLOW_OUT)/*.odb $(FLOW_OUT)/synth* $(FLOW_OUT)/*.guide \
-	    $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.sdc $(FLOW_OUT)/6_final.spef $(FLOW_OUT)/6_final.gds
+	    $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.sdc $(FLOW_OUT)/6_final.spef $(FLOW_OUT)/6_final.gds \
+	    $(FLOW_OUT)/6_hold.def $(FLOW_OUT)/6_hold*.spef $(FLOW_OUT)/6_hold.gds

@@ -1,4 +1,5 @@
-# ECO round 1: 120 MHz by sizing and buffering on the routed base
+# ECO round 1: 120 MHz by sizing and buffering on the routed base. The derivative's hold round
+# runs it at its own period.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set out $::env(FLOW_OUT)
@@ -11,6 +12,9 @@ set_thread_count $::env(FLOW_THREADS)
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+if {[info exists ::env(ECO_MACROS)]} {
+    set macros $::env(ECO_MACROS)
+}
 foreach macro $macros {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }

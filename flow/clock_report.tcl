@@ -6,7 +6,9 @@ read_db $out/$stage.odb
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-if {[file exists $out/$stage.spef]} {
+if {[file exists $out/${stage}_$corner.spef]} {
+    read_spef $out/${stage}_$corner.spef
+} elseif {[file exists $out/$stage.spef]} {
     read_spef $out/$stage.spef
 } else {
     estimate_parasitics -placement

@@ -20,7 +20,12 @@ read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 0.05 -max_passes 10
-repair_timing -hold -hold_margin 0.03
+
+# The derivative repairs hold only at global route (HOLD_AT_CTS 0), because this estimate put
+# 315 delay buffers on SRAM inputs and scan paths that the routed wires hold by themselves.
+if {![info exists ::env(HOLD_AT_CTS)] || $::env(HOLD_AT_CTS)} {
+    repair_timing -hold -hold_margin 0.03
+}
 detailed_placement
 check_placement
 global_connect

@@ -27,18 +27,14 @@ report_tns
 # the antenna ratio after detailed routing, where a diode beside the pin is joined only on a higher
 # layer. 200 um cost 0.6 ns on the sr_valid fan-out. Slew and capacitance get margins, since sign-off
 # reads the extraction with 12% more capacitance, the diodes add their own, and the SRAM inputs
-# allow only 0.6 ns of slew. The derivative takes a capacitance margin of 45 (CAP_MARGIN), since
-# its first routing put 69 fF on a pulse-table output against the pin's 64 fF.
+# allow only 0.6 ns of slew.
 global_route -start_incremental
-set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 30}]
-repair_design -slew_margin 30 -cap_margin $cap_margin -max_wire_length 300
+repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 300
 repair_timing -setup -setup_margin 0.05 -max_passes 10
 
 # The SRAM data inputs need about 1 ns of hold at the slow corner, and detailed routing moved
-# some of them by 60 ps, so hold is repaired with 0.1 ns to spare (HOLD_MARGIN, 0.15 in the
-# derivative, whose first routing left a BIST data input 3 ps short at the fast corner).
-set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.1}]
-repair_timing -hold -hold_margin $hold_margin
+# some of them by 60 ps, so hold is repaired with 0.1 ns to spare.
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/5_3_congestion_incremental.rpt
 global_connect

@@ -6,11 +6,12 @@ PYTHON     ?= python3
 PYTHON_EXE ?= python3
 
 # Stages judged by default. A missing database fails its check.
-SCAN_STAGES   ?= 4_place 6_final
-XPROP_DESIGNS ?= rtl synth 6_final
-SKEW_STAGE    ?= 6_final
+FINAL_STAGE   ?= 6_final
+SCAN_STAGES   ?= 4_place $(FINAL_STAGE)
+XPROP_DESIGNS ?= rtl synth $(FINAL_STAGE)
+SKEW_STAGE    ?= $(FINAL_STAGE)
 SKEW_CORNERS  ?= slow typ fast
-TM2_GDS       ?= $(FLOW_OUT)/6_final.gds
+TM2_GDS       ?= $(FLOW_OUT)/$(FINAL_STAGE).gds
 SCAN_CHAINS   ?= $(FLOW_OUT)/reports/scan_chains.txt
 IR_FOLDER     ?= build/signoff-full/ir
 

@@ -62,6 +62,9 @@ foreach port {clk pclk} {
                 dict set tree_cells $name [list "dummy load" $level $root {}]
                 continue
             }
+            if {[string match *antenna* $cell]} {
+                continue
+            }
             if {$output eq {} || [$output getSigType] ne "CLOCK" || [regexp {df|dll} $cell]} {
                 dict set sequential $name 1
                 continue

@@ -3,17 +3,17 @@ include = ["signoff/edge_smoother_single_port.limits.toml", "signoff/power_feed_
 name = "edge_smoother_single_port"
 design = "designs/edge_smoother_single_port.json"
 
-# The routed database by default; -D stage=4_place judges the placed one while the back end grows,
-# and -D flow=... a flow run in another folder
+# The routed database after its hold round by default; -D stage=4_place judges the placed one
+# while the back end grows, and -D flow=... a flow run in another folder
 [vars]
-stage = "6_final"
+stage = "6_hold"
 flow = "build/flow-sp"
 views = "build/views"
 
 [files]
 synth = "$flow/synth.v"
 odb = "$flow/$stage.odb"
-gds = "$flow/6_final.gds"
+gds = "$flow/$stage.gds"
 
 # Hand-off abstract and pin order, written by make views from the routed database
 [[rebuilt]]

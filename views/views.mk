@@ -72,7 +72,7 @@ $(eval $(call revision_views,eco130,$(ECO_OUT)/$(ECO130_LAST),$(ECO130_PERIOD),\
 SP_OUT    := build/flow-sp
 SP_MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/edge_smoother_single_port.json"))["macros"]))')
 
-$(eval $(call revision_views,single_port,$(SP_OUT)/6_final,$(CLK_PERIOD)))
+$(eval $(call revision_views,single_port,$(SP_OUT)/6_hold,$(CLK_PERIOD)))
 
 $(VIEWS_OUT)/single_port/%: MACROS = $(SP_MACROS)
 
