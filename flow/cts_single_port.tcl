@@ -8,25 +8,9 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
-# SRAM clock pins off the tree. The builder would put them on one macro tree with the clock
-# gates, clustered across the whole die, and balance them with the registers instead of early.
+source $::env(FLOW_DIR)/cts_common.tcl
 set block [ord::get_db_block]
-set sram_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach name {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
-        set iterm [$inst findITerm $name]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend sram_pins $iterm
-            $iterm disconnect
-        }
-    }
-}
-if {[llength $sram_pins] != $::env(SRAM_CLOCK_PINS)} {
-    error "expected $::env(SRAM_CLOCK_PINS) SRAM clock pins, found [llength $sram_pins]"
-}
+set sram_pins [disconnect_sram_clock_pins]
 
 # Clock gates among their loads
 # A gate at the centroid of its registers keeps its own tree short. Global placement already
@@ -66,52 +50,8 @@ clock_tree_synthesis -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_cluster
 
 # Tree buffers over the fanout limit
 # No setting of the builder keeps its H-tree from giving the root buffer of a gated net 16
-# branches (each gradient engine's stage-5 gate, 70 registers). A twin of that buffer, fed
-# from the same net and placed amid its half of the loads, takes the eastern half, so the
-# depth of the branch stays the same.
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver {}
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            set driver $iterm
-        } elseif {[$iterm getIoType] eq "INPUT"} {
-            lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
-        }
-    }
-    if {[llength $loads] <= 8 || $driver eq {}} {
-        continue
-    }
-    set buffer [$driver getInst]
-    set input [[$buffer findITerm A] getNet]
-    set loads [lsort -integer -index 0 $loads]
-    set half [expr {[llength $loads] / 2}]
-    set twin [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_twin]
-    set twin_net [odb::dbNet_create $block [$net getName]_twin]
-    $twin_net setSigType CLOCK
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $twin_net setNonDefaultRule [$net getNonDefaultRule]
-    }
-    set x 0
-    set y 0
-    foreach load [lrange $loads $half end] {
-        set iterm [lindex $load 1]
-        lassign [[$iterm getInst] getLocation] load_x load_y
-        incr x $load_x
-        incr y $load_y
-        $iterm disconnect
-        $iterm connect $twin_net
-    }
-    set count [expr {[llength $loads] - $half}]
-    $twin setLocation [expr {$x / $count}] [expr {$y / $count}]
-    $twin setPlacementStatus PLACED
-    [$twin findITerm A] connect $input
-    [$twin findITerm X] connect $twin_net
-    puts "clock buffer [$buffer getName]: [llength $loads] loads, $count moved to [$twin getName]"
-}
+# branches (each gradient engine's stage-5 gate, 70 registers), so the twin stays.
+twin_overloaded_clock_buffers
 
 # Ungated registers one stage later
 # Behind their gates most registers arrive later than the ungated ones, and the clock report
@@ -289,18 +229,7 @@ if {[llength $synchronizer] != 2} {
 lassign [[[sta::sta_to_db_pin [lindex $synchronizer 0]] getInst] getLocation] x y
 buffer_loads $synchronizer sg13g2_dlygate4sd3_1 core_reset_delay [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 
-# SRAM branch root beside the clk pin, fed from the port net ahead of the register tree
-set sram_net [odb::dbNet_create $block sram_clk]
-$sram_net setSigType CLOCK
-foreach iterm $sram_pins {
-    $iterm connect $sram_net
-}
-set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] sram_clock_root]
-$sram_root setLocation [$clock_pin xMin] [expr {[$clock_pin yMax] + [ord::microns_to_dbu 20]}]
-$sram_root setPlacementStatus PLACED
-[$sram_root findITerm A] connect [[$block findBTerm clk] getNet]
-[$sram_root findITerm X] connect $sram_net
+connect_sram_clock_root $sram_pins
 global_connect
 
 write_db $out/5_1_cts_registers.odb
