@@ -5,8 +5,10 @@ import re
 import sys
 
 import odb
-from klayout.QtCore import QPointF, QRectF, Qt
-from klayout.QtGui import QColor, QFont, QFontMetricsF, QGuiApplication, QImage, QPainter, QPen
+from klayout.QtGui import QGuiApplication
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture_canvas import Canvas, open_block
 
 # Unit classes in legend order: instance name pattern, colour, legend text
 UNITS = [
@@ -87,72 +89,9 @@ def pin_group(name):
     return None
 
 
-class Canvas:
-    """Maps microns to pixels, with y pointing north."""
-
-    def __init__(self, frame, width):
-        self.left, self.bottom, self.right, self.top = frame
-        self.scale = width / (self.right - self.left)
-        self.image = QImage(width, round((self.top - self.bottom) * self.scale), QImage.Format_RGB32)
-        self.image.fill(QColor("#ffffff"))
-        self.painter = QPainter(self.image)
-
-    def point(self, x, y):
-        return QPointF((x - self.left) * self.scale, (self.top - y) * self.scale)
-
-    def pen(self, colour, width):
-        pen = QPen(QColor(colour))
-        pen.setWidth(width)
-        self.painter.setPen(pen)
-
-    def box(self, x0, y0, x1, y1, fill, frame=None, line=2):
-        rectangle = QRectF(self.point(x0, y1), self.point(x1, y0))
-        if fill:
-            self.painter.fillRect(rectangle, QColor(fill))
-        if frame:
-            self.pen(frame, line)
-            self.painter.drawRect(rectangle)
-
-    def line(self, x0, y0, x1, y1, colour=INK, width=1):
-        self.pen(colour, width)
-        self.painter.drawLine(self.point(x0, y0), self.point(x1, y1))
-
-    def font(self, size):
-        font = QFont("DejaVu Sans")
-        font.setPixelSize(size)
-        return font
-
-    def text_width(self, string, size):
-        return QFontMetricsF(self.font(size)).horizontalAdvance(string) / self.scale
-
-    def text(self, string, x, y, size, anchor="left"):
-        """Writes one line of text centred vertically on y. The size is in pixels."""
-        self.painter.setFont(self.font(size))
-        self.painter.setPen(QColor(INK))
-        width = self.text_width(string, size)
-        x -= {"left": 0, "center": width / 2, "right": width}[anchor]
-        self.painter.drawText(self.point(x, y - 0.35 * size / self.scale), string)
-
-    def save(self, path):
-        self.painter.end()
-        palette = self.image.convertToFormat(QImage.Format_Indexed8, Qt.ThresholdDither | Qt.AvoidDither)
-        if not palette.save(path, "PNG"):
-            fail(f"cannot write {path}")
-        return self.image.width(), self.image.height()
-
-
 def main():
     args = parse_arguments()
-    if not os.path.isfile(args.database):
-        fail(f"no database at {args.database}")
-
-    database = odb.dbDatabase.create()
-    odb.read_db(database, args.database)
-    block = database.getChip().getBlock()
-    micron = block.getDbUnitsPerMicron()
-    die = block.getDieArea()
-    die_width = die.dx() / micron
-    die_height = die.dy() / micron
+    block, micron, die_width, die_height = open_block(args.database, fail)
 
     def microns(box):
         return box.xMin() / micron, box.yMin() / micron, box.xMax() / micron, box.yMax() / micron
@@ -201,7 +140,7 @@ def main():
     pixel = (die_width + 240) / args.width
     legend_rows = 9
     bottom = -(70 + 26 * legend_rows + 40) * pixel
-    canvas = Canvas((-120.0, bottom, die_width + 120.0, die_height + 70.0), args.width)
+    canvas = Canvas((-120.0, bottom, die_width + 120.0, die_height + 70.0), args.width, fail)
 
     # Standard cells, then macros with their names
     for (_, colour, _), boxes in zip(UNITS + [(None, BUFFER_COLOUR, None)], cells):
