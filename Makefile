@@ -73,7 +73,7 @@ $(STAMPS)/settings.sha: FORCE
 	@echo "$(GRAD_PLANES) $(CLK_PERIOD) $(CORE_UTILIZATION) $(PLACE_DENSITY) $(RTL_FILES)" | cmp -s - $@ || \
 	    echo "$(GRAD_PLANES) $(CLK_PERIOD) $(CORE_UTILIZATION) $(PLACE_DENSITY) $(RTL_FILES)" > $@
 
-.PHONY: model-test test signoff-function FORCE synth floorplan pdn place cts clock-report global-route route final gds image-final placement-picture clock-picture power-breakdown power-estimate signoff report flow-checks early check-floorplan ci-flow ci clean-flow
+.PHONY: model-test test signoff-function FORCE synth floorplan pdn place cts clock-report global-route route final gds image-final placement-picture clock-picture power-breakdown power-estimate macro-paths signoff report flow-checks early check-floorplan ci-flow ci clean-flow
 
 # Synthesis
 synth: $(FLOW_OUT)/synth.v
@@ -216,6 +216,15 @@ power-estimate:
 	    POWER_ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl POWER_OUT=$(FLOW_OUT)/reports/$(POWER_STAGE)_power.txt \
 	    $(OPENROAD) scripts/power_breakdown.tcl > $(LOGS)/$(POWER_STAGE)_power.log 2>&1 || { tail -5 $(LOGS)/$(POWER_STAGE)_power.log; exit 1; }
 	@head -20 $(FLOW_OUT)/reports/$(POWER_STAGE)_power.txt
+
+# SRAM read paths at the slow corner, on sign-off's extraction (PATHS_SIGNOFF) of the final database
+PATHS_SIGNOFF ?= build/signoff-sp
+
+macro-paths:
+	PATHS_DATABASE=$(FLOW_OUT)/$(FINAL_STAGE).odb PATHS_PARASITICS=$(PATHS_SIGNOFF)/parasitics \
+	    PATHS_OUT=$(FLOW_OUT)/reports/macro_paths.txt $(OPENROAD) scripts/macro_paths.tcl > $(LOGS)/macro_paths.log 2>&1 || \
+	    { tail -5 $(LOGS)/macro_paths.log; exit 1; }
+	@cat $(FLOW_OUT)/reports/macro_paths.txt
 
 # Targets of the single-port derivative: make sp-place, sp-gds and so on
 sp-%:
