@@ -147,6 +147,24 @@ Found in verification
      - The interface specification requires software to read STATUS bit 3 as 0 before it sets ``enable`` after BIST. No RTL change.
      - bench ``test=bist`` follows the rule; the probe that showed the blocked write is described in ``runs/mutant-survivors.rst``
 
+Found in a later review of the records
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-21
+     - The specification states the same throughput, latency and interface for ``GRAD_PLANES`` 2, 3 and 4. The model's cases cover all three and trial synthesis ran at 3 and 2, but no run simulated the RTL at 3 or 2.
+     - medium
+     - A make target builds the locked bench on a copy of the top RTL with the parameter's default changed and runs its twelve runs with ``+grad_planes=N``. All pass at 3 and 2; no RTL change.
+     - ``make grad-planes`` in CI (``verif/grad_planes/``)
+
 Single-port derivative
 ----------------------
 

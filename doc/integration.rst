@@ -375,7 +375,7 @@ The derivative ``edge_smoother_single_port`` has the base's ports, port budgets,
 resets, software sequence, scan modes and BIST interface, and signs off at 115 MHz. Only its
 outline, pin positions, supply straps and timing models differ. ``make views`` writes its
 views under ``build/views/single_port`` with the same file names as the revisions above,
-from ``build/flow-sp/6_final.odb``. Its abstract and pin order are committed as
+from ``build/flow-sp/6_hold.odb``, the routed database after its hold round. Its abstract and pin order are committed as
 ``views/edge_smoother_single_port.lef`` and ``views/edge_smoother_single_port.pins``, and
 its sign-off holds them equal to the built ones.
 
@@ -410,7 +410,7 @@ it turns them. The supply feed requirement is the base's (TopMetal2 straps of ea
 most 200 um apart across every block strap). Sign-off feeds the derivative at those
 crossings (``signoff/power_feed_single_port.toml``).
 
-.. list-table:: Clock arrivals of the derivative from the pin, in ns, flow's clock report
+.. list-table:: Clock arrivals of the derivative from the pin, in ns, flow's clock report on the extraction of its hold round
    :header-rows: 1
 
    * - clock
@@ -421,44 +421,48 @@ crossings (``signoff/power_feed_single_port.toml``).
      - SRAM clock pins, mean
    * - ``clk``
      - slow
-     - 2.082
-     - 1.866
-     - 2.396
-     - 1.190
+     - 2.587
+     - 2.400
+     - 2.875
+     - 1.219
    * - ``clk``
      - typ
-     - 1.357
-     - 1.225
-     - 1.567
-     - 0.783
+     - 1.606
+     - 1.492
+     - 1.766
+     - 0.776
    * - ``clk``
      - fast
-     - 0.951
-     - 0.855
-     - 1.102
-     - 0.561
+     - 1.068
+     - 0.988
+     - 1.151
+     - 0.535
    * - ``pclk``
      - slow
-     - 0.772
-     - 0.734
-     - 0.825
+     - 0.674
+     - 0.631
+     - 0.724
      -
    * - ``pclk``
      - typ
-     - 0.498
-     - 0.470
-     - 0.538
+     - 0.422
+     - 0.396
+     - 0.456
      -
    * - ``pclk``
      - fast
-     - 0.343
-     - 0.325
-     - 0.369
+     - 0.284
+     - 0.266
+     - 0.305
      -
 
-The ``clk`` tree is about 0.26 ns longer than the base's at the slow corner, with 3,635
-registers on it, so the top must balance against the derivative's own Liberty models
-rather than the base's.
+Release 1.3 rebuilt the derivative's clock tree with smaller buffers for power (specification,
+clock tree and power of the derivative), so its ``clk`` insertion is about 0.77 ns longer than
+the base's at the slow corner (2.587 against 1.821 ns) and 0.5 ns longer than in release 1.2,
+with 3,635 registers on it. The top must balance against the derivative's own Liberty models
+rather than the base's or those of release 1.2. The abstract of release 1.3 differs from release
+1.2's only in the antenna gate areas of 67 input pins, whose first cells changed with the new
+repair.
 
 In BIST the derivative's line buffers and tag buffer look as in the base (512x32 and
 512x16), so a BIST program for the base runs unchanged. In functional use the buffers differ
@@ -466,8 +470,9 @@ in one respect that the top cannot see at the ports: columns 0 and 1 of a strip'
 take an undefined word as their context, which feeds no output (specification, single-port
 derivative).
 
-The port timing tables below were written by ``make port-timing`` in the release 1.2 run,
+The port timing tables below were written by ``make port-timing`` in the release 1.3 run,
 from the views of the three revisions and the derivative. The tables of the three revisions
-are the same as in release 1.1.
+are the same as in release 1.1, and the derivative's changed with its clock tree in release
+1.3.
 
 .. include:: port_timing.rst

@@ -236,7 +236,10 @@ Gradient planes
 ---------------
 
 The parameter ``GRAD_PLANES`` (2, 3 or 4) sets the number of gradient engines. Throughput,
-latency and the interface are the same for every value.
+latency and the interface are the same for every value. The locked testbench's twelve runs
+pass on the RTL at 3 and at 2 as at 4, with 992 pixels per 1,000 cycles and a latency of 10
+cycles in every run (``make grad-planes``, run in CI on a copy of the top RTL with the
+parameter's default changed).
 
 .. list-table::
    :header-rows: 1
@@ -1385,6 +1388,53 @@ The picture shows the routed derivative's standard cells coloured by unit
 
 The derivative's five single-port buffers have two clock pins each (``A_CLK`` and
 ``A_BIST_CLK``), so 18 SRAM clock pins hang on the early branch instead of the base's 28.
+
+Clock tree and power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has its own clock-tree script (``flow/cts_single_port.tcl``), because its
+first tree, built like the base's, spent 11.2 of its 24.3 mW on the clock. That tree used
+``sg13g2_buf_16`` for every one of its 1,135 buffers, although a leaf drives only eight
+register clock pins of 2.9 fF each within 60 um, and a buf_16's own input is 17 fF. The
+derivative's tree keeps the builder and its clustering (eight sinks within 60 um, the
+Liberty fanout limit) but gives the root, the levels and the builder's padding buf_8 and
+the leaves buf_4, and leaves out the builder's dummy loads. Three steps follow the builder:
+
+- **Ungated registers.** One buf_8 at the root of the ungated tree moves its 293 registers
+  toward the mean, which brings the port registers within the 300 ps allowed.
+- **Gate domains.** The registers behind one clock gate arrive within a few tens of
+  picoseconds of one another, but the builder left the domains' means 0.4 ns apart at the
+  slow corner. A buf_4 goes ahead of each gate whose domain is more than 50 ps early against
+  the register-weighted 90th percentile of the domains, a pass at a time, until none is early
+  (61 buffers in three passes).
+- **Fanout.** The builder gives the root buffer of each gradient engine's stage-5 gate 16
+  branches. A twin buffer on the same net takes half of them.
+
+With this tree the derivative draws 19.8 mW on the workload at the typical corner, 6.8 mW of
+it clock, against 24.3 and 11.2 mW with the base's tree (sign-off of release 1.3). The smaller
+buffers are slower, so the register insertion is 2.59 ns at the slow corner instead of
+2.14 ns, with a skew of 0.47 ns instead of 0.55 ns.
+
+.. image:: ../runs/single_port_layout_clock_tree.png
+   :width: 100%
+
+The picture shows the routed derivative's ``clk`` tree by level from the pin, cells as
+markers and each net as lines from its driver (``make sp-clock-picture``).
+
+The 18 SRAM clock pins stay on the early branch from the port, as in the base. The line-buffer
+read needs no lead at all at 115 MHz (2.47 ns of budget before useful skew), and the lead of
+about 1.3 ns at the slow corner that the longer register tree gives covers the SRAM inputs'
+hold of up to 1.05 ns, so that only 13 delay cells sit on SRAM inputs, all on BIST ones.
+
+Hold is repaired once, at global route with the base's 0.1 ns margin, and not at the
+clock-tree stage, whose placement estimate put 315 delay cells on SRAM inputs and scan paths
+that routed wires hold by themselves. The routed database then goes through a hold round
+(``make sp-gds`` runs it): sign-off's own extraction of the routed layout, then
+``eco/round1.tcl`` at 8.695 ns, which mends every path under 30 ps, in the way the ECO
+rounds do. The clock-tree stage also adds a buf_4 beside each pulse-table output whose net
+loads the pin with more than half its 64 fF limit (14 of the 64), and a delay cell on
+``rst_n`` at the core reset synchronizer, whose release is timed for removal in the test
+modes and is bounded only by the 8 ns maximum delay.
 
 Timing budgets of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -33,3 +33,9 @@ single-port-route4,2766b72,sign-off (routed),0.631,0.000,0.015,0,0,499659,"deriv
 ci-fresh-clone-1.2-candidate,2766b72,placement,,,,,,,".ci/run in a fresh clone with empty HOME, base and derivative: exit 0 in 12 min 55 s"
 release-1.2,5235b12,sign-off,0.631,0.000,0.015,0,0,499659,"make signoff from a clean clone with --record: base PASS (29), 120 MHz PASS (31), 130 MHz PASS (31), derivative PASS (30); --release PASS on all four (30, 32, 32, 31); own checks pass; base and rounds byte-identical to release 1.1; 104 min + 15 min"
 ci-fresh-clone-1.2,5548c84,placement,,,,,,,".ci/run in a fresh clone with empty HOME, base and derivative: exit 0 in 12 min 9 s"
+power-recovery-diagnosis,623de86,sign-off,0.631,0.000,0.015,0,0,499659,"release 1.2 derivative by make power-breakdown on sign-off's instance table: 24.305 mW, clock 11.212 (gated subtrees 5.690, trunk and ungated leaves 3.304, padding 1.206), 1,200 buf_16 tree buffers, 1,862 hold buffers"
+power-recovery-first-route,00a5681,sign-off,-0.097,-0.286,-0.100,0,0,,"sized tree without domain balance, hold repair at both stages, ports 50 ps more, recover_power at global route: 19.47 mW (clock 6.50) but hold -0.100 ns slow, removal -0.021 ns on rst_n, recovery -0.097 ns, 54 pulse-table input slews over; build/signoff-sp13a, stopped before drc; scripts of the working tree, not committed"
+power-recovery-hold-attempts,d700ddb,global route,,,,0,,,"hold cells at global route: 744 (domains balanced, repair at both stages), 593 (global route only), 559 + 81 in the hold round (released), 748 (balanced at fast), 618 (every leaf balanced), 637 (buffers every 200 um); variants of the working tree, the released one committed in 918aaf8"
+power-recovery-route,918aaf8,sign-off,1.069,0.000,0.049,0,0,452392,"working run build/signoff-sp: 19.816 mW (clock 6.820), every check passes but rebuilt (abstract antenna areas, renewed) and record (figures moved); 640 hold cells"
+release-1.3,899ae0c,sign-off,1.069,0.000,0.049,0,0,452392,"make signoff from a clean clone with --record (119 min): base PASS (29), 120 MHz PASS (31), 130 MHz PASS (31), derivative PASS (30); --release PASS on all four (30, 32, 32, 31) in 11 min side by side; own checks pass; base, rounds and released views byte-identical to release 1.2; derivative 19.816 mW, goal 22.0"
+ci-fresh-clone-1.3-candidate,899ae0c,placement,,,,,,,".ci/run in a fresh clone with empty HOME beside the release run: no failing step in 15 min 1 s, grad-planes 12 of 12 at 3 and at 2"

@@ -14,34 +14,39 @@ hold two columns per word.
 
 ![Routed layout](runs/layout_final.png)
 
-**Release 1.2** is commit 5235b12. Built by `make signoff` from a clean checkout of that
+**Release 1.3** is commit 899ae0c. Built by `make signoff` from a clean checkout of that
 commit, the 115 MHz base, the 120 MHz ECO revision, the 130 MHz ECO revision and the
 single-port derivative all give **SIGNOFF PASS** from the installed `signoff` command, and
 `signoff run --release` passes on all four. The project's own checks pass on the four
 databases, and the base's and both ECO rounds' databases, DEFs and netlists are
-byte-identical to release 1.1's. The figures below come from that run
-(`runs/release-1.2.rst`), and `runs/signoff.csv` was recorded by it. Releases 1.1 (commit
-0da79f9) and 1.0 (commit e701f4f) are described in `runs/release-1.1.rst` and
-`runs/release-1.0.rst`.
+byte-identical to release 1.2's. Release 1.3 recovers the derivative's power: 19.8 mW on the
+workload instead of 24.3 mW, with the clock at 6.8 mW instead of 11.2 mW
+(`runs/power-recovery.rst`). The figures below come from that run (`runs/release-1.3.rst`),
+and `runs/signoff.csv` was recorded by it. Releases 1.2 (commit 5235b12), 1.1 (commit
+0da79f9) and 1.0 (commit e701f4f) are described in `runs/release-1.2.rst`,
+`runs/release-1.1.rst` and `runs/release-1.0.rst`.
 
 ## Targets and results
 
-| target | specification | base, 115 MHz | ECO, 120 MHz | ECO, 130 MHz | single-port derivative, 115 MHz |
+| target | specification | base, 115 MHz | ECO, 120 MHz | ECO, 130 MHz | single-port derivative, 115 MHz (release 1.2 in brackets) |
 |---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS (29 checks), release PASS (30) | PASS (31 checks), release PASS (32) | PASS (31 checks), release PASS (32) | PASS (30 checks), release PASS (31) |
 | core clock period | 8.695, 8.333, 7.692 ns | 8.695 ns | 8.333 ns | 7.692 ns | 8.695 ns |
-| setup slack, func, slow / typ / fast | >= 0 | 0.439 / 2.109 / 3.047 ns | 0.077 / 1.747 / 2.685 ns | 0.166 / 1.705 / 2.430 ns | 0.631 / 2.403 / 3.236 ns |
-| hold slack, worst of func, shift, capture, slow / typ / fast | >= 0 (ECO: 30 ps target) | 0.029 / 0.027 / 0.011 ns | 0.241 / 0.114 / 0.041 ns | 0.241 / 0.114 / 0.041 ns | 0.099 / 0.056 / 0.015 ns |
-| shift and capture setup, slow | >= 0 | 6.846 ns | 6.846 ns | 6.538 ns (crossing bound 7.692 ns) | 6.782 ns |
+| setup slack, func, slow / typ / fast | >= 0 | 0.439 / 2.109 / 3.047 ns | 0.077 / 1.747 / 2.685 ns | 0.166 / 1.705 / 2.430 ns | 1.069 / 2.522 / 3.312 ns (0.631 / 2.403 / 3.236) |
+| hold slack, worst of func, shift, capture, slow / typ / fast | >= 0 (ECO: 30 ps target) | 0.029 / 0.027 / 0.011 ns | 0.241 / 0.114 / 0.041 ns | 0.241 / 0.114 / 0.041 ns | 0.112 / 0.088 / 0.049 ns (0.099 / 0.056 / 0.015) |
+| shift and capture setup, slow | >= 0 | 6.846 ns | 6.846 ns | 6.538 ns (crossing bound 7.692 ns) | 6.840 ns (6.782) |
 | APB clock | 50 MHz, asynchronous | met (in the func slack above) | met | met | met |
 | throughput in a strip | >= 990 per 1000 cycles | 992 | 992 | 992 | 992 |
 | latency | <= 12 cycles | 10 in every bench run | 10 | 10 | 10 in every bench run |
 | standard cells changed since the base | <= 4% | | 1 hold buffer added (0.00%), 5 nets rerouted | 59 (0.25%): 37 removed, 9 added, 13 resized; 108 nets rerouted | a level of its own |
-| port registers against the mean clock arrival | 300 ps | 0.271 ns (sign-off), 0.192 ns worst (own check, slow) | 0.271 ns | 0.271 ns | 0.331 ns (sign-off, with macros), 0.218 ns worst (own check, slow) |
-| static IR drop, fed from TopMetal2 every 200 um | 3% (block's share 1%) | 0.081% (0.97 mV) | 0.084% (1.01 mV) | 0.090% (1.08 mV) | 0.063% (0.76 mV) |
-| worst supply current density | kit's limits | 17.0% of the limit (Metal1), other layers under 1.5% | 17.8% (Metal1) | 19.3% (Metal1) | 16.5% (Metal1) |
-| power on the workload | about 110 mW estimated | 32.5 mW (SRAMs 16.2, clock 9.9) | 33.2 mW | 37.9 mW | 24.3 mW (SRAMs 5.8, clock 11.2) |
-| outline | at most 2,371,000 um2, fixed at RTL freeze | die 2162.88 x 1096.20 um (2,370,949 um2), 57.5% routed | same | same | at most 1,950,000 um2: die 1951.20 x 990.36 um (1,932,390 um2), 59.8% routed |
+| port registers against the mean clock arrival | 300 ps | 0.271 ns (sign-off), 0.192 ns worst (own check, slow) | 0.271 ns | 0.271 ns | 0.288 ns (sign-off, with macros), 0.184 ns worst (own check, slow) (0.331, 0.218) |
+| static IR drop, fed from TopMetal2 every 200 um | 3% (block's share 1%) | 0.081% (0.97 mV) | 0.084% (1.01 mV) | 0.090% (1.08 mV) | 0.043% (0.52 mV) (0.063%) |
+| worst supply current density | kit's limits | 17.0% of the limit (Metal1), other layers under 1.5% | 17.8% (Metal1) | 19.3% (Metal1) | 13.2% (Metal1) (16.5%) |
+| power on the workload | about 110 mW estimated | 32.5 mW (SRAMs 16.2, clock 9.9) | 33.2 mW | 37.9 mW | at most 22.0 mW: 19.8 mW (SRAMs 5.8, clock 6.8) (24.3 mW, clock 11.2) |
+| derivative clock tree | release 1.3: clock power at most 9.0 mW | | | | 6.8 mW; insertion 2.588 ns, skew 0.475 ns (sign-off, slow) (2.135, 0.546); 1,062 buf_8, 187 buf_4, 16 buf_16 on the SRAM branch (1,200 buf_16) |
+| derivative hold buffers | release 1.3: at most 500, fast-corner hold at least 15 ps | | | | **640, missed** (1,862); hold 49 ps at the fast corner |
+| derivative standard-cell area, routed | | | | | 452,392 um2 (499,659) |
+| outline | at most 2,371,000 um2, fixed at RTL freeze | die 2162.88 x 1096.20 um (2,370,949 um2), 57.5% routed | same | same | at most 1,950,000 um2: die 1951.20 x 990.36 um (1,932,390 um2), 57.3% routed (59.8%) |
 | south pin field | spread, grouped, clocks clear | x = 1452.96 to 1607.04 um, 0.48 or 0.96 um steps, clocks 2.88 um clear | same | same | x = 1651.20 to 1914.24 um, same groups and clearances |
 | routing | Metal1 to Metal5, no TopMetal2 | 0 overflow, 0 router markers, 0 TopMetal2 shapes | same | same | same |
 | DRC, LVS, antennas | clean, no waiver | 0 markers, clean, clean | 0 markers, clean, clean | 0 markers, clean, clean | 0 markers, clean, clean |
@@ -50,18 +55,20 @@ byte-identical to release 1.1's. The figures below come from that run
 
 The requirements' 31,000 cells was an estimate made before trial synthesis. The
 specification's ceiling is now twice the 16,907 cells of trial synthesis (34,000), and the
-outline is the one fixed at RTL freeze. Run time of release 1.2: 104 minutes for `make
-signoff` on 8 threads (ECO rounds on 4), then 15 minutes for the four release runs side by
-side.
+outline is the one fixed at RTL freeze. Run time of release 1.3: 119 minutes for `make
+signoff` on 8 threads (ECO rounds and the derivative's hold round on 4), the first 15 of
+them beside a CI run, then 11 minutes for the four release runs side by side.
 
 The single-port derivative (`runs/single-port.rst`) keeps the base's function, ports,
 clocks, budgets, latency and BIST view, with the four line buffers and the tag buffer on
 single-port macros that hold columns 2k and 2k+1 in one word, bit-interleaved. Each buffer
 reads a word once per two columns, and a write that meets a read waits one edge in a
 holding register. Its macros take 0.603 mm2 instead of 0.872 mm2, its die is 18% smaller
-and its power on the workload 25% lower. The line-buffer read has 2.437 ns of slack at
-115 MHz, timed in a session of our own on sign-off's slow-corner parasitics. The two-port
-read is what leaves the base's faster revisions their least margin.
+and, with the clock tree of release 1.3, its power on the workload 39% lower (19.8 against
+32.5 mW). The line-buffer read has 3.052 ns of slack at 115 MHz (`make sp-macro-paths`, on
+sign-off's slow-corner extraction), the early SRAM branch being 1.37 ns ahead of the
+longer register tree. The two-port read is what leaves the base's faster revisions their
+least margin.
 
 The 130 MHz revision is a second ECO round on the routed 120 MHz round (`runs/eco-130.rst`).
 At 7.692 ns the released 120 MHz database failed setup only on the strip-reader inputs
@@ -89,7 +96,14 @@ to a passing end (`runs/eco-130.rst`); hand-off views of the three revisions
 the specification's floorplan section); releases 1.0 and 1.1. The single-port derivative
 (`runs/single-port.rst`): its RTL under `rtl/single_port/` with the base's RTL unchanged,
 its own testbench and an exhaustive check of the buffer schedule (`verif/single_port/`),
-its floorplan, layout, sign-off, own checks, hand-off views and integration notes.
+its floorplan, layout, sign-off, own checks, hand-off views and integration notes; releases
+1.2 and 1.3. Release 1.3's power recovery of the derivative (`runs/power-recovery.rst`): the
+breakdown of release 1.2's power by clock-tree part (`make power-breakdown`), a clock tree
+sized for power with balanced gate domains (`flow/cts_single_port.tcl`, picture
+`runs/single_port_layout_clock_tree.png` beside release 1.2's
+`runs/single_port_clock_tree_release_1.2.png`), hold repaired at global route and by a
+round on sign-off's extraction, the pulse-table outputs buffered at the pin. The locked bench
+also runs on the RTL at `GRAD_PLANES` 3 and 2 in CI (`make grad-planes`), and passes.
 
 Open and known weaknesses:
 
@@ -131,16 +145,31 @@ Open and known weaknesses:
 - **Derivative: the read port during a write.** The schedule relies on `A_DOUT` holding
   its word through a write with `A_REN` low. The kit's model does so; the datasheet shows
   it only in its timing diagram.
-- **Derivative: hold margin.** The derivative repairs hold with 0.15 ns to spare instead of
-  0.1 ns, after a 3 ps miss on a BIST data input, which added 1,107 delay buffers where its
-  first routing had 439. A margin on the port paths alone would need fewer.
+- **Derivative: hold buffers.** Release 1.3 set a target of at most 500 hold delay cells
+  for the derivative. Five attempts (gate domains balanced, repair at global route only,
+  domains balanced at the fast corner, every leaf balanced, a shorter tree) reached 640 at
+  best, 294 of them
+  on scan paths alone and 102 on nets shared with scan inputs. Balancing every leaf left as
+  many endpoints to repair. By our reading, the 5% derate on two clock paths of about 2.6 ns,
+  with the uncertainty and the 0.1 ns margin, takes most of the natural hold slack of paths
+  with no logic, such as a register into the next one's scan input
+  (`runs/power-recovery.rst`). Hold itself is met with
+  49 ps at the fast corner.
+- **Derivative: clock trunk and insertion.** The trunk is the tree builder's H-tree with buf_8
+  levels; a planned trunk of fewer, larger buffers on the upper layers was not tried. The
+  smaller buffers made the register insertion 2.588 ns at the slow corner (2.135 ns in 1.2),
+  while the skew fell to 0.475 ns.
+- **Derivative: no downsizing of logic.** Power recovery by `repair_timing -recover_power` at
+  global route saved 0.03 mW and broke the pulse tables' input slew at sign-off, so it is
+  not used. The slow-corner slack left by path group is `clk` 1.069 ns, `pclk` 9.252 ns.
 - **Derivative: `vm_` pins** sit 1.26 um apart in the 73 um gap between the pulse-table
   pairs (integration notes).
 - **Derivative: repeated RTL.** Its `line_buffers` repeats the base's E1 and pixel
   registers and its wrapper the base wrapper's BIST guard, because the base's RTL files
   stay unchanged.
-- **Derivative: clock tree.** The tree builder gave one gated root buffer 16 branches; the
-  flow gives such a buffer a twin on the same net (`flow/cts.tcl`). No base net needs it.
+- **Derivative: clock-tree twin.** The tree builder gives the root buffer of each gradient
+  engine's stage-5 gate 16 branches; the flow gives such a buffer a twin on the same net
+  (`flow/cts_common.tcl`). No base net needs it.
 - `signoff/pending` is empty: nothing is waived.
 
 ## Use
@@ -154,11 +183,12 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's unit tests and the case-file check, the derivative's schedule check,
+the locked bench's twelve runs on the RTL at `GRAD_PLANES` 3 and 2 (`make grad-planes`),
 and for the base and the derivative each sign-off's lock, design, bench, coverage and
 mutant checks on the RTL, the flow through global placement with its gates (flow checks,
 floorplan and scan check, `signoff run --early`), the scan shift on the placed netlist and
-the four-state runs. It took 12 minutes in a fresh clone with an empty HOME (commit 5548c84,
-exit 0).
+the four-state runs. It took 15 minutes in a fresh clone with an empty HOME at commit
+899ae0c, while the release run used 8 threads beside it.
 
 `make signoff` rebuilds everything from a clean checkout: the base to GDS and its
 sign-off, the own checks (scan shift, four-state runs, port skew, TopMetal2 spacing, and
@@ -166,11 +196,14 @@ the supply current density as a measurement), ECO round 1 and its 120 MHz sign-o
 round 2 on round 1 and its 130 MHz sign-off, the hand-off views of the three revisions
 (`build/views/base`, `build/views/eco`, `build/views/eco130`: GDS, database, abstract LEF,
 pin order, netlist, Liberty and SPEF per corner, SDC per mode), the port timing table, and
-the own checks on both ECO databases, then the derivative: its flow to GDS, views,
-sign-off and own checks (`build/views/single_port`, `build/signoff-sp`,
-`build/checks-sp`). `make signoff SIGNOFF_FLAGS=--record` renews
+the own checks on both ECO databases, then the derivative: its flow to GDS with its hold
+round on sign-off's extraction (`build/flow-sp/6_hold.odb`), views, sign-off and own checks
+(`build/views/single_port`, `build/signoff-sp`, `build/checks-sp`). `make signoff SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`. Stage targets: `make synth`, `place`, `cts`, `route`, `final`, `gds`,
-`eco`, `eco130`, `views`, `port-timing`, `placement-picture`. The derivative's stages
+`eco`, `eco130`, `views`, `port-timing`, `placement-picture`, `clock-picture`,
+`macro-paths` (SRAM read paths on sign-off's extraction), `power-breakdown` (a sign-off
+run's power by clock-tree part) and `power-estimate` (the same on a flow stage, with a
+sign-off run's workload activity). The derivative's stages
 are the same targets with an `sp-` prefix (`make sp-synth`, `sp-place`, `sp-gds`), built in
 `build/flow-sp` from `designs/edge_smoother_single_port.json`; `make schedule-check`
 enumerates its buffer schedule.
