@@ -39,3 +39,4 @@ power-recovery-hold-attempts,d700ddb,global route,,,,0,,,"hold cells at global r
 power-recovery-route,918aaf8,sign-off,1.069,0.000,0.049,0,0,452392,"working run build/signoff-sp: 19.816 mW (clock 6.820), every check passes but rebuilt (abstract antenna areas, renewed) and record (figures moved); 640 hold cells"
 release-1.3,899ae0c,sign-off,1.069,0.000,0.049,0,0,452392,"make signoff from a clean clone with --record (119 min): base PASS (29), 120 MHz PASS (31), 130 MHz PASS (31), derivative PASS (30); --release PASS on all four (30, 32, 32, 31) in 11 min side by side; own checks pass; base, rounds and released views byte-identical to release 1.2; derivative 19.816 mW, goal 22.0"
 ci-fresh-clone-1.3-candidate,899ae0c,placement,,,,,,,".ci/run in a fresh clone with empty HOME beside the release run: no failing step in 15 min 1 s, grad-planes 12 of 12 at 3 and at 2"
+ci-fresh-clone-1.3,41c6eaf,placement,,,,,,,".ci/run in a fresh clone with empty HOME, base and derivative, grad-planes at 3 and 2: exit 0 in 810 s"

@@ -187,8 +187,8 @@ the locked bench's twelve runs on the RTL at `GRAD_PLANES` 3 and 2 (`make grad-p
 and for the base and the derivative each sign-off's lock, design, bench, coverage and
 mutant checks on the RTL, the flow through global placement with its gates (flow checks,
 floorplan and scan check, `signoff run --early`), the scan shift on the placed netlist and
-the four-state runs. It took 15 minutes in a fresh clone with an empty HOME at commit
-899ae0c, while the release run used 8 threads beside it.
+the four-state runs. It took 13 minutes 30 seconds in a fresh clone with an empty HOME
+(commit 41c6eaf, exit 0).
 
 `make signoff` rebuilds everything from a clean checkout: the base to GDS and its
 sign-off, the own checks (scan shift, four-state runs, port skew, TopMetal2 spacing, and
