@@ -20,10 +20,13 @@ SIGNOFF_CONFIG   := signoff/edge_smoother_single_port.toml
 EARLY_OUT        := build/signoff-sp-early
 PICTURES         := runs/single_port_layout
 SRAM_CLOCK_PINS  := 18
-CTS_SCRIPT       := flow/cts_single_port.tcl
+CTS_SCRIPT       := flow/cts_single_port.tcl flow/cts_common.tcl flow/scan_leaf_order.tcl
 FINAL_STAGE      := 6_hold
 HOLD_AT_CTS      := 0
 export HOLD_AT_CTS
+CLOCK_LAYERS     := Metal4-Metal5
+SRAM_TREE        := planned
+SCAN_CHAINS_CTS  := $(FLOW_OUT)/reports/scan_chains_leaf.txt
 FUNCTION_OUT     := build/signoff-sp-function
 CHECKS_OUT       ?= build/checks-sp
 IR_FOLDER        ?= build/signoff-sp/ir
@@ -35,9 +38,11 @@ SIGNOFF_CONFIG   := signoff/edge_smoother.toml
 EARLY_OUT        := build/signoff-early
 PICTURES         := runs/layout
 SRAM_CLOCK_PINS  := 28
-CTS_SCRIPT       := flow/cts.tcl
+CTS_SCRIPT       := flow/cts.tcl flow/cts_common.tcl
 FINAL_STAGE      := 6_final
 FUNCTION_OUT     := build/signoff-function
+CLOCK_LAYERS     := Metal2-Metal5
+SRAM_TREE        := builder
 else
 $(error unknown LEVEL $(LEVEL): base or single_port)
 endif
@@ -47,7 +52,7 @@ MACROS    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$
 
 PLACE_DENSITY ?= 0.60
 
-export TOP GRAD_PLANES DESIGN_FILE SRAM_CLOCK_PINS CORE_UTILIZATION PLACE_DENSITY FLOW_THREADS FLOW_OUT MACROS
+export TOP GRAD_PLANES DESIGN_FILE SRAM_CLOCK_PINS CORE_UTILIZATION PLACE_DENSITY FLOW_THREADS FLOW_OUT MACROS CLOCK_LAYERS SRAM_TREE
 export FLOW_DIR := flow
 export SDC_FUNC := constraints/func.sdc
 export TMPDIR   := /tmp
@@ -66,14 +71,14 @@ $(STAMPS)/%.sha: % FORCE
 
 $(STAMPS)/cts_settings.sha: FORCE
 	@mkdir -p $(dir $@)
-	@echo "$(HOLD_AT_CTS)" | cmp -s - $@ || echo "$(HOLD_AT_CTS)" > $@
+	@echo "$(HOLD_AT_CTS) $(CLOCK_LAYERS) $(SRAM_TREE)" | cmp -s - $@ || echo "$(HOLD_AT_CTS) $(CLOCK_LAYERS) $(SRAM_TREE)" > $@
 
 $(STAMPS)/settings.sha: FORCE
 	@mkdir -p $(dir $@)
 	@echo "$(GRAD_PLANES) $(CLK_PERIOD) $(CORE_UTILIZATION) $(PLACE_DENSITY) $(RTL_FILES)" | cmp -s - $@ || \
 	    echo "$(GRAD_PLANES) $(CLK_PERIOD) $(CORE_UTILIZATION) $(PLACE_DENSITY) $(RTL_FILES)" > $@
 
-.PHONY: model-test test signoff-function FORCE synth floorplan pdn place cts clock-report global-route route final gds image-final placement-picture clock-picture power-breakdown power-estimate macro-paths signoff report flow-checks early check-floorplan ci-flow ci clean-flow
+.PHONY: model-test test signoff-function FORCE synth floorplan pdn place cts clock-report global-route route final gds image-final placement-picture clock-picture power-breakdown power-estimate hold-cells macro-paths signoff signoff-base signoff-single-port report flow-checks early check-floorplan ci-flow ci clean-flow
 
 # Synthesis
 synth: $(FLOW_OUT)/synth.v
@@ -107,7 +112,7 @@ $(FLOW_OUT)/4_place.odb: $(call stamp,$(FLOW_OUT)/3_pdn.odb flow/place.tcl) $(FL
 cts: $(FLOW_OUT)/5_cts.odb
 
 $(FLOW_OUT)/5_1_cts_registers.odb: $(call stamp,$(FLOW_OUT)/4_place.odb $(CTS_SCRIPT)) $(FLOW_COMMON)
-	$(OPENROAD) $(CTS_SCRIPT) > $(LOGS)/5_1_cts.log 2>&1 || (tail -20 $(LOGS)/5_1_cts.log; exit 1)
+	$(OPENROAD) $(firstword $(CTS_SCRIPT)) > $(LOGS)/5_1_cts.log 2>&1 || (tail -20 $(LOGS)/5_1_cts.log; exit 1)
 
 $(FLOW_OUT)/5_cts.odb: $(call stamp,$(FLOW_OUT)/5_1_cts_registers.odb flow/cts_sram.tcl) $(FLOW_COMMON) $(STAMPS)/cts_settings.sha
 	$(OPENROAD) flow/cts_sram.tcl > $(LOGS)/5_2_cts.log 2>&1 || (tail -20 $(LOGS)/5_2_cts.log; exit 1)
@@ -217,6 +222,10 @@ power-estimate:
 	    $(OPENROAD) scripts/power_breakdown.tcl > $(LOGS)/$(POWER_STAGE)_power.log 2>&1 || { tail -5 $(LOGS)/$(POWER_STAGE)_power.log; exit 1; }
 	@head -20 $(FLOW_OUT)/reports/$(POWER_STAGE)_power.txt
 
+# Hold delay cells of the final database by the paths they pad
+hold-cells: $(FLOW_OUT)/$(FINAL_STAGE).odb
+	openroad -python -exit scripts/hold_cells.py --database $(FLOW_OUT)/$(FINAL_STAGE).odb --out $(FLOW_OUT)/reports/hold_cells.txt
+
 # SRAM read paths at the slow corner, on sign-off's extraction (PATHS_SIGNOFF) of the final database
 PATHS_SIGNOFF ?= build/signoff-sp
 
@@ -263,23 +272,34 @@ ci: model-test schedule-check signoff-function grad-planes ci-flow sp-signoff-fu
 schedule-check:
 	$(PYTHON) verif/single_port/schedule_check.py --length 12
 
-# Sign-off from a clean build: the flow to GDS, the sign-off command, then the project's own checks
+# Sign-off from a clean build: the flow to GDS, the sign-off command, then the project's own checks.
+# The base with its ECO revisions and the derivative run side by side, each step at its own
+# fixed thread count, and the port timing table waits for every revision's views.
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) gds clock-report
 	$(MAKE) LEVEL=single_port clean-flow
-	$(MAKE) LEVEL=single_port gds clock-report
+	status=0; \
+	$(MAKE) -k -j2 signoff-base signoff-single-port || status=1; \
+	$(MAKE) -j1 port-timing || status=1; \
+	exit $$status
+
+signoff-base:
+	$(MAKE) -j1 gds clock-report
 	status=0; \
 	signoff run signoff/edge_smoother.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) eco130-signoff || status=1; \
-	$(MAKE) views || status=1; \
-	$(MAKE) port-timing || status=1; \
-	$(MAKE) -k eco-own-checks || status=1; \
-	$(MAKE) -k eco130-own-checks || status=1; \
-	$(MAKE) sp-signoff-run || status=1; \
-	$(MAKE) -k LEVEL=single_port own-checks || status=1; \
+	$(MAKE) -j1 -k own-checks || status=1; \
+	$(MAKE) -j1 eco-signoff || status=1; \
+	$(MAKE) -j1 eco130-signoff || status=1; \
+	$(MAKE) -j1 views-base views-eco views-eco130 || status=1; \
+	$(MAKE) -j1 -k eco-own-checks || status=1; \
+	$(MAKE) -j1 -k eco130-own-checks || status=1; \
+	exit $$status
+
+signoff-single-port:
+	$(MAKE) -j1 LEVEL=single_port gds clock-report hold-cells
+	status=0; \
+	$(MAKE) -j1 sp-signoff-run || status=1; \
+	$(MAKE) -j1 -k LEVEL=single_port own-checks || status=1; \
 	exit $$status
 
 # Sign-off of the single-port derivative, after its views, which its configuration compares

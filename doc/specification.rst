@@ -1389,52 +1389,138 @@ The picture shows the routed derivative's standard cells coloured by unit
 The derivative's five single-port buffers have two clock pins each (``A_CLK`` and
 ``A_BIST_CLK``), so 18 SRAM clock pins hang on the early branch instead of the base's 28.
 
-Clock tree and power of the derivative
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative has its own clock-tree script (``flow/cts_single_port.tcl``), because its
-first tree, built like the base's, spent 11.2 of its 24.3 mW on the clock. That tree used
-``sg13g2_buf_16`` for every one of its 1,135 buffers, although a leaf drives only eight
-register clock pins of 2.9 fF each within 60 um, and a buf_16's own input is 17 fF. The
-derivative's tree keeps the builder and its clustering (eight sinks within 60 um, the
-Liberty fanout limit) but gives the root, the levels and the builder's padding buf_8 and
-the leaves buf_4, and leaves out the builder's dummy loads. Three steps follow the builder:
+The derivative's ``clk`` drives 3,635 registers, 3,342 of them behind 61 clock gates, and 18
+SRAM clock pins. Its pin is at x = 1794.24 um on the south edge, near the east end, while the
+register mass lies around x = 1000 um, y = 450 um, with line-buffer rows along the north and
+south macros, the strip input at the west edge and the APB registers in the south-east. The
+levels from the pin down to the clock gates are planned and placed by ``flow/cts_single_port.tcl``
+from the pin and the placed registers. The tree builder makes only what lies below them.
 
-- **Ungated registers.** One buf_8 at the root of the ungated tree moves its 293 registers
-  toward the mean, which brings the port registers within the 300 ps allowed.
-- **Gate domains.** The registers behind one clock gate arrive within a few tens of
-  picoseconds of one another, but the builder left the domains' means 0.4 ns apart at the
-  slow corner. A buf_4 goes ahead of each gate whose domain is more than 50 ps early against
-  the register-weighted 90th percentile of the domains, a pass at a time, until none is early
-  (61 buffers in three passes).
-- **Fanout.** The builder gives the root buffer of each gradient engine's stage-5 gate 16
-  branches. A twin buffer on the same net takes half of them.
+Plan
+^^^^
 
-With this tree the derivative draws 19.8 mW on the workload at the typical corner, 6.8 mW of
-it clock, against 24.3 and 11.2 mW with the base's tree (sign-off of release 1.3). The smaller
-buffers are slower, so the register insertion is 2.59 ns at the slow corner instead of
-2.14 ns, with a skew of 0.47 ns instead of 0.55 ns.
+- **Trunk.** A buf_16 beside the pin (``clock_trunk``) drives one net to the branch buffers.
+  The route to the west branch is about 1.7 mm, the longest of the tree.
+- **Distribution.** The sinks of ``clk`` are the 61 clock-gate pins and the ungated registers.
+  The ungated registers are grouped by k-means into groups of at most 64, each behind a buf_8
+  root (``clock_ungated_N``), so that they count as one more sink. The sinks are grouped into
+  taps of at most eight (buf_8, ``clock_tap_N``), and the taps into branches of at most eight
+  (buf_16, ``clock_branch_N``), each buffer at the centroid of what it drives. On the placed
+  design this gives six ungated roots, 11 taps and two branches, so a clock gate is four
+  levels from the pin: the trunk, a branch, a tap and the gate.
+- **Subtrees and leaves.** The builder builds each gated net and each ungated root's net,
+  with buf_8 levels and buf_4 leaves that drive at most eight register clock pins within
+  60 um (the Liberty fanout limit), and no dummy loads. Its trees are two to four levels deep.
+  A domain whose mean arrival is more than 50 ps ahead of the register-weighted 90th
+  percentile of the domains gets buf_4 cells ahead of its gate or root, one for each 120 ps it
+  lacks.
+- **SRAM branch.** A second buf_16 beside the pin (``sram_clock_root``), fed from the port,
+  drives three leaf buf_16, each at the centroid of up to eight SRAM clock pins. The SRAM pins
+  are thus two levels from the pin and the registers eight to ten, which keeps the lead of
+  more than 1.05 ns that the SRAM inputs' hold needs at the slow corner.
+- **Layers and rule.** Every clock net that drives no register (trunk, branches, taps and the
+  builder's upper levels) is routed on Metal4 and Metal5. The global router applies the clock
+  layer range only to such nets, and the leaf nets stay on Metal2 and Metal3 with the
+  signals. The trunk, branch, tap and SRAM nets carry the rule ``clock_trunk``, 0.40 um wide
+  with 0.42 um spacing on Metal4 and Metal5. The kit asks for 0.24 um beside wires of 0.39 um
+  and more, so the rule is legal, and it halves the resistance to 0.257 ohm/um (0.103 ohm per
+  square).
+- **Buffer and repeater spacing.** With 0.09 fF/um of wire (the technology LEF's area and edge
+  capacitance, without coupling), a buf_16 chain reaches 150 ps of slew after 2.3 mm at the
+  slow corner and 2.6 mm at typical, and its delay per millimetre is least at 2.4 mm at slow
+  (127 ps/mm). A buf_8 reaches 150 ps after 1.6 mm at slow. No planned net is longer than
+  2.0 mm (the SRAM root's), so the trunk needs no repeater, and the taps' nets of at most
+  0.75 mm suit a buf_8.
+
+The insertion expected on the deepest domain without padding, from the kit's Liberty and
+these wires (``scripts/clock_plan.py flow/clock_plan_single_port.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wire (um)
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk`` port with the buf_4 driving cell
+     - 30
+     - 0.141
+     - 0.091
+     - 0.064
+   * - Trunk buf_16 to the west branch
+     - 1,700
+     - 0.224
+     - 0.160
+     - 0.124
+   * - Branch buf_16 to five taps
+     - 5 x 350
+     - 0.199
+     - 0.134
+     - 0.094
+   * - Tap buf_8 to seven clock gates
+     - 7 x 100
+     - 0.187
+     - 0.118
+     - 0.077
+   * - Clock gate to its subtree
+     - 20
+     - 0.192
+     - 0.123
+     - 0.081
+   * - Two buf_8 levels
+     - 6 x 80, 8 x 40
+     - 0.337
+     - 0.212
+     - 0.139
+   * - buf_4 leaf to eight registers
+     - 8 x 15
+     - 0.178
+     - 0.113
+     - 0.075
+   * - **Insertion**
+     -
+     - **1.460**
+     - **0.951**
+     - **0.655**
+
+The model lumps each wire's capacitance at its driver and adds the wire's Elmore delay, so
+it errs slow on long wires. It leaves out the balancing cells and deeper subtrees of the
+domains spread across the die, which set the mean arrival after balancing.
+
+Hold at its cause
+^^^^^^^^^^^^^^^^^
+
+Once the tree is built, ``flow/scan_leaf_order.tcl`` stitches the scan chains again, so that
+neighbours on a chain share a leaf buffer, or else a gate domain. Such a pair sees no skew
+and no derate between its clock paths, so the scan shift paths, which have no logic, keep
+their natural hold slack. The nine chains keep their ports, their clocks and their lengths
+(454 or 455 flops on ``clk``, 78 on ``pclk``), and a synchronizer's first stage stays directly
+ahead of its second. The placement-stage stitching is kept for the placed database's scan
+check, and the routed database is checked against the new chain report
+(``reports/scan_chains_leaf.txt``).
+
+Hold is repaired once, at global route with the base's 0.1 ns margin, and not at the
+clock-tree stage. The routed database then goes through a hold round (``make sp-gds`` runs
+it): sign-off's own extraction of the routed layout, then ``eco/round1.tcl`` at 8.695 ns,
+which mends every path under 30 ps, in the way the ECO rounds do. The clock-tree stage also
+adds a buf_4 beside each pulse-table output whose net loads the pin with more than half its
+64 fF limit, and a delay cell on ``rst_n`` at the core reset synchronizer, whose release is
+timed for removal in the test modes and is bounded only by the 8 ns maximum delay.
+
+Release 1.3 built the derivative's tree with the builder alone, from the port down (19
+levels and 2.59 ns of insertion at the slow corner), and release 1.2 with the base's buf_16
+throughout, which spent 11.2 of its 24.3 mW on the clock. The measured figures of the
+planned tree, set against this plan, are in the record of the clock trunk.
 
 .. image:: ../runs/single_port_layout_clock_tree.png
    :width: 100%
 
 The picture shows the routed derivative's ``clk`` tree by level from the pin, cells as
 markers and each net as lines from its driver (``make sp-clock-picture``).
-
-The 18 SRAM clock pins stay on the early branch from the port, as in the base. The line-buffer
-read needs no lead at all at 115 MHz (2.47 ns of budget before useful skew), and the lead of
-about 1.3 ns at the slow corner that the longer register tree gives covers the SRAM inputs'
-hold of up to 1.05 ns, so that only 13 delay cells sit on SRAM inputs, all on BIST ones.
-
-Hold is repaired once, at global route with the base's 0.1 ns margin, and not at the
-clock-tree stage, whose placement estimate put 315 delay cells on SRAM inputs and scan paths
-that routed wires hold by themselves. The routed database then goes through a hold round
-(``make sp-gds`` runs it): sign-off's own extraction of the routed layout, then
-``eco/round1.tcl`` at 8.695 ns, which mends every path under 30 ps, in the way the ECO
-rounds do. The clock-tree stage also adds a buf_4 beside each pulse-table output whose net
-loads the pin with more than half its 64 fF limit (14 of the 64), and a delay cell on
-``rst_n`` at the core reset synchronizer, whose release is timed for removal in the test
-modes and is bounded only by the 8 ns maximum delay.
 
 Timing budgets of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

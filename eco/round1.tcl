@@ -69,6 +69,8 @@ if {$setup_slack >= 0 && $hold_slack >= $hold_target} {
     puts "$round: changed cells 0, rerouted nets 0"
     write_db $out/$round.odb
     write_def $out/$round.def
+    set spef_stem $out/$round
+    source views/parasitics.tcl
     exit
 }
 
@@ -101,7 +103,7 @@ foreach inst [$block getInsts] {
 # which rewrites the guides but no wire. The estimates replace every net's parasitics, so
 # sign-off's are read again on top, and the repair sees them on every net that it leaves alone.
 source $platform/setRC.tcl
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15

@@ -125,6 +125,126 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts $report "largest clock net fanout: $largest ($largest_net)"
+
+# Tree cells above a clock net, found by walking up to the port. Each net's answer, the port
+# and the number of cells between it and the net, is kept, so the walk visits a net once.
+set net_levels [dict create]
+set tree_cells [dict create]
+proc net_level {net} {
+    global net_levels tree_cells
+    set id [$net getId]
+    if {[dict exists $net_levels $id]} {
+        set known [dict get $net_levels $id]
+        if {$known eq "open"} {
+            error "clock net [$net getName] lies on a loop"
+        }
+        return $known
+    }
+    dict set net_levels $id open
+    set ports [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? [$bterm getName] : [continue]}}]
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? $iterm : [continue]}}]
+    if {[llength $ports] + [llength $drivers] != 1} {
+        error "clock net [$net getName] has [llength $ports] input ports and [llength $drivers] drivers"
+    }
+    if {[llength $ports]} {
+        set result [list [lindex $ports 0] 0]
+    } else {
+        set inst [[lindex $drivers 0] getInst]
+        set master [$inst getMaster]
+        set inputs [lmap iterm [$inst getITerms] {
+            expr {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND} ? $iterm : [continue]}
+        }]
+        # A clock gate passes CLK, any other tree cell has one input
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            set inputs [list [$inst findITerm CLK]]
+        } elseif {[$master isSequential]} {
+            set inputs {}
+        }
+        if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+            error "cannot trace the clock of net [$net getName] through [$inst getName] ([$master getName])"
+        }
+        lassign [net_level [[lindex $inputs 0] getNet]] port level
+        set result [list $port [expr {$level + 1}]]
+        dict set tree_cells [$inst getName] $master
+    }
+    dict set net_levels $id $result
+    return $result
+}
+
+# Levels from the pin to each register
+# Every register is walked, not only those that the timer finds clocked, so a clock pin cut
+# off from its port stops the report instead of dropping out of the counts.
+set levels [dict create clk {} pclk {}]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+    }
+    if {[$iterm getNet] eq "NULL"} {
+        error "register clock pin [get_full_name $pin] has no net"
+    }
+    lassign [net_level [$iterm getNet]] port level
+    if {![dict exists $levels $port]} {
+        error "register clock pin [get_full_name $pin] traces to port $port"
+    }
+    dict lappend levels $port $level
+}
+dict for {clock values} $levels {
+    if {![llength $values]} {
+        error "no register traces to $clock"
+    }
+    set sorted [lsort -integer $values]
+    set histogram [dict create]
+    foreach level $sorted {
+        dict incr histogram $level
+    }
+    puts $report [format "%s levels from the pin to a register: %d registers, min %d, mean %.2f, max %d" $clock \
+        [llength $values] [lindex $sorted 0] [mean $values] [lindex $sorted end]]
+    puts $report "$clock registers per level: [join [lmap {level count} $histogram {string cat $level: $count}] {, }]"
+}
+
+# Tree cells by master
+# The SRAM clock pins and every CLOCK net are walked as well, so the SRAM branch and any
+# buffer that drives no register are counted too.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [net_level [$iterm getNet]] port level
+        if {$port ni {clk pclk}} {
+            error "SRAM clock pin [$inst getName]/[[$iterm getMTerm] getName] traces to port $port"
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lassign [net_level $net] port level
+        if {$port ni {clk pclk}} {
+            error "CLOCK net [$net getName] comes from port $port"
+        }
+    }
+}
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set by_master [dict create]
+dict for {name master} $tree_cells {
+    dict lappend by_master [$master getName] [expr {[$master getWidth] * [$master getHeight] / $units / $units}]
+}
+puts $report "clock tree cells of clk and pclk by master, SRAM branch included:"
+set total_cells 0
+set total_area 0.0
+foreach name [lsort [dict keys $by_master]] {
+    set areas [dict get $by_master $name]
+    set area [tcl::mathop::+ {*}$areas]
+    puts $report [format "  %s: %d cells, %.1f um2" $name [llength $areas] $area]
+    incr total_cells [llength $areas]
+    set total_area [expr {$total_area + $area}]
+}
+puts $report [format "clock tree cells: %d, %.1f um2" $total_cells $total_area]
 close $report
 
 set report [open $reports/${stage}_clocks_$corner.txt]

@@ -1,11 +1,11 @@
-# Clock trees of the single-port derivative, sized for power, and cells that the placed design
-# still needs at the pulse-table outputs and the reset synchronizer
+# Clock trees of the single-port derivative, a planned trunk over the builder's subtrees, and
+# cells that the placed design still needs at the pulse-table outputs and the reset synchronizer
 source $::env(FLOW_DIR)/setup.tcl
 read_db $out/4_place.odb
 read_sdc $::env(SDC_FUNC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock $::env(CLOCK_LAYERS)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 source $::env(FLOW_DIR)/cts_common.tcl
@@ -38,52 +38,181 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# Tree sized for power
+# Trunk and distribution
+# We build the levels above the clock gates ourselves: one buf_16 beside the pin drives the trunk
+# to branch buf_16 amid the register mass, which feed tap buf_8, each placed at the centroid of
+# what it drives. A tap drives at most eight clock-gate pins and ungated roots, so
+# the builder only makes the gated subtrees and the ungated leaves. These nets are routed on
+# Metal4 and Metal5 with twice the width and spacing, where the clock's resistance is a quarter
+# of Metal2's and the delay is in the buffers, not the wire.
+proc um {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+proc centroid {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# Points {x y item} in groups of at most the given size: k-means from starting centres spread
+# along x, then any group over the size is cut in two across its longer side.
+proc cluster {points size} {
+    set count [expr {int(ceil([llength $points] / double($size)))}]
+    set sorted [lsort -real -index 0 $points]
+    set centres {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend centres [lrange [lindex $sorted [expr {int(($index + 0.5) * [llength $sorted] / $count)}]] 0 1]
+    }
+    for {set pass 0} {$pass < 30} {incr pass} {
+        set groups [lrepeat $count {}]
+        foreach point $points {
+            set best 0
+            set best_distance Inf
+            for {set index 0} {$index < $count} {incr index} {
+                lassign [lindex $centres $index] x y
+                set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            lset groups $best [concat [lindex $groups $best] [list $point]]
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            if {[llength [lindex $groups $index]]} {
+                lset centres $index [centroid [lindex $groups $index]]
+            }
+        }
+    }
+    set result {}
+    set pending [lmap group $groups {expr {[llength $group] ? $group : [continue]}}]
+    while {[llength $pending]} {
+        set group [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[llength $group] <= $size} {
+            lappend result $group
+            continue
+        }
+        set xs [lmap point $group {lindex $point 0}]
+        set ys [lmap point $group {lindex $point 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set group [lsort -real -index $axis $group]
+        set half [expr {[llength $group] / 2}]
+        lappend pending [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]
+    }
+    return $result
+}
+
+# A buffer of the given master at a location in microns, driving the given input pins
+proc drive {master name x y loads} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    return [$buffer findITerm A]
+}
+
+# Points in groups of at most the given size, each group driven by a buffer at its centroid
+proc drive_groups {points size master prefix} {
+    set result {}
+    set index 0
+    foreach group [cluster $points $size] {
+        lassign [centroid $group] x y
+        lappend result [list $x $y [drive $master ${prefix}_$index $x $y [lmap point $group {lindex $point 2}]]]
+        incr index
+    }
+    return $result
+}
+
+# Sinks of clk: gate clock pins and ungated registers
+set clock_net [[$block findBTerm clk] getNet]
+set gates {}
+set registers {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+        continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set point [list [um $x] [um $y] $iterm]
+    if {[string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates $point
+    } else {
+        lappend registers $point
+    }
+}
+puts "clk sinks: [llength $gates] clock gates, [llength $registers] ungated registers"
+
+# Ungated registers in groups of up to 64, each behind a root buf_8 that later stages can delay
+set roots [drive_groups $registers 64 sg13g2_buf_8 clock_ungated]
+set sinks [concat $gates $roots]
+
+# Taps, branches and trunk
+set taps [drive_groups $sinks 8 sg13g2_buf_8 clock_tap]
+set branches [drive_groups $taps 8 sg13g2_buf_16 clock_branch]
+if {[llength $branches] > 7} {
+    error "[llength $branches] branches for the trunk buffer"
+}
+set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set trunk [drive sg13g2_buf_16 clock_trunk [expr {[um [$clock_pin_box xMin]] + 12.0}] [expr {[um [$clock_pin_box yMax]] + 20.0}] \
+    [lmap point $branches {lindex $point 2}]]
+$trunk connect $clock_net
+puts [format "clk distribution: %d ungated roots, %d taps, %d branches" \
+    [llength $roots] [llength $taps] [llength $branches]]
+
+create_ndr -name clock_trunk -width {Metal4 0.40 Metal5 0.40} -spacing {Metal4 0.42 Metal5 0.42}
+foreach net [$block getNets] {
+    if {[regexp {^clock_(trunk|branch_\d+|tap_\d+)_net$} [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+}
+detailed_placement
+
+# Gated subtrees and ungated leaves
 # Leaves drive eight register clock pins within 60 um (about 35 fF), which a buf_4 does at a
-# quarter of a buf_16's power, and the levels above and the builder's padding take buf_8. The
-# first tree here used buf_16 throughout and spent 11.2 mW. Leaves stay within the Liberty
-# fanout limit of 8. The builder's dummy loads only balance wire, so they are left out.
-clock_tree_synthesis -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
+# quarter of a buf_16's power, and the levels above take buf_8. The builder's dummy loads only
+# balance wire, so they are left out.
+set subtrees {}
+foreach inst [$block getInsts] {
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+        lappend subtrees [[[$inst findITerm GCLK] getNet] getName]
+    } elseif {[string match clock_ungated_* [$inst getName]]} {
+        lappend subtrees [[[$inst findITerm X] getNet] getName]
+    }
+}
+lappend subtrees pclk
+puts "builder nets: [llength $subtrees]"
+clock_tree_synthesis -clk_nets [join $subtrees " "] -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -dont_use_dummy_load
 
 # Tree buffers over the fanout limit
-# No setting of the builder keeps its H-tree from giving the root buffer of a gated net 16
-# branches (each gradient engine's stage-5 gate, 70 registers), so the twin stays.
+# The builder still gives the root buffer of one gradient engine's stage-5 gate 16 branches.
 twin_overloaded_clock_buffers
-
-# Ungated registers one stage later
-# Behind their gates most registers arrive later than the ungated ones, and the clock report
-# put the BIST read-data output registers 0.36 ns ahead of the mean at the slow corner, over
-# the 0.3 ns allowed for port registers. One buffer at the root of the ungated tree moves
-# all of them toward the mean.
-set ungated [$block findNet clk_regs]
-set padding [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_regs_padding]
-set padded [odb::dbNet_create $block clk_regs_padded]
-$padded setSigType CLOCK
-foreach iterm [$ungated getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-        $iterm disconnect
-        $iterm connect $padded
-    }
-}
-foreach iterm [$ungated getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-        $padding setLocation {*}[[$iterm getInst] getLocation]
-    }
-}
-$padding setPlacementStatus PLACED
-[$padding findITerm A] connect $ungated
-[$padding findITerm X] connect $padded
 
 # Gate domains balanced
 # The builder leaves the registers behind each clock gate within a few tens of picoseconds of
-# one another, but the domains' means apart by 0.4 ns at the slow corner, the farther gradient
-# engines latest. Hold repair then pads every short path from an early domain into a late one.
+# one another, but its subtrees are two to four levels deep, so the domains' means lie apart.
+# Hold repair would then pad every short path from an early domain into a late one.
 # Each domain more than 50 ps early against the register-weighted 90th percentile of the
-# domains before balancing gets a buf_4 ahead of its gate, a pass at a time until none is
-# early. The ungated registers count as one domain, delayed ahead of their padding buffer.
+# domains before balancing gets buf_4 cells ahead of its gate, one for each 120 ps it lacks, a
+# pass at a time until none is early. Each group of ungated registers counts as a domain,
+# delayed ahead of its root buffer.
+# The estimate takes the clock wires at the rule's 0.26 ohm/um on Metal4 and Metal5, since the
+# flow's clock figure of 2.5 ohm/um made the long branches look 0.2 ns slower than the other ones.
+set_wire_rc -clock -resistance 2.575e-04 -capacitance 1.2e-04
 set_propagated_clock [all_clocks]
 proc domain_root {iterm} {
     set net [$iterm getNet]
@@ -98,12 +227,12 @@ proc domain_root {iterm} {
             break
         }
         set inst [$driver getInst]
-        if {[string match *lgcp* [[$inst getMaster] getName]] || [$inst getName] eq "clock_regs_padding"} {
+        if {[string match *lgcp* [[$inst getMaster] getName]] || [string match clock_ungated_* [$inst getName]]} {
             return $inst
         }
         set net [[$inst findITerm A] getNet]
     }
-    error "no clock gate or padding buffer above [[$iterm getInst] getName]"
+    error "no clock gate or ungated root above [[$iterm getInst] getName]"
 }
 set added 0
 for {set pass 1} {$pass <= 8} {incr pass} {
@@ -143,16 +272,19 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     foreach entry $early {
         set root [lindex $entry 0]
         set clock_pin [expr {[string match *lgcp* [[$root getMaster] getName]] ? [$root findITerm CLK] : [$root findITerm A]}]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clock_domain_delay_$added]
-        set delayed [odb::dbNet_create $block clock_domain_delay_${added}_net]
-        $delayed setSigType CLOCK
-        [$buffer findITerm A] connect [$clock_pin getNet]
-        $clock_pin disconnect
-        $clock_pin connect $delayed
-        [$buffer findITerm X] connect $delayed
-        $buffer setLocation {*}[$root getLocation]
-        $buffer setPlacementStatus PLACED
-        incr added
+        set count [expr {max(1, int(($target - [lindex $entry 1]) / 0.12))}]
+        for {set stage 0} {$stage < $count} {incr stage} {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clock_domain_delay_$added]
+            set delayed [odb::dbNet_create $block clock_domain_delay_${added}_net]
+            $delayed setSigType CLOCK
+            [$buffer findITerm A] connect [$clock_pin getNet]
+            $clock_pin disconnect
+            $clock_pin connect $delayed
+            [$buffer findITerm X] connect $delayed
+            $buffer setLocation {*}[$root getLocation]
+            $buffer setPlacementStatus PLACED
+            incr added
+        }
     }
 }
 if {[llength $early]} {
@@ -160,6 +292,12 @@ if {[llength $early]} {
 }
 puts "domain balance: $added buffers"
 unset_propagated_clock [all_clocks]
+
+# Scan chains by clock leaf
+# Neighbours on a chain that share a leaf buffer see no skew and no derate between them, so
+# the shift paths need no hold cells. The chains keep their count, lengths and ports.
+source $::env(FLOW_DIR)/scan_leaf_order.tcl
+order_scan_chains_by_leaf $out/reports/scan_chains.txt $out/reports/scan_chains_leaf.txt
 
 # A cell of the given master in front of some loads of one net, at a location in microns.
 # The resizer's insert_buffer crashes here while it names the new cell.
@@ -229,7 +367,26 @@ if {[llength $synchronizer] != 2} {
 lassign [[[sta::sta_to_db_pin [lindex $synchronizer 0]] getInst] getLocation] x y
 buffer_loads $synchronizer sg13g2_dlygate4sd3_1 core_reset_delay [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 
-connect_sram_clock_root $sram_pins
+# Early SRAM branch
+# The 18 SRAM clock pins hang on two levels of their own: a buf_16 beside the pin and a leaf
+# buffer for each group of up to eight pins, so that they lead the registers by about the
+# 1.05 ns of hold that the SRAM inputs need at the slow corner. The builder would add an H-tree
+# with repeaters here.
+set leaves {}
+foreach iterm $sram_pins {
+    set box [$iterm getBBox]
+    lappend leaves [list [um [$box xCenter]] [um [$box yCenter]] $iterm]
+}
+set sram_leaves [drive_groups $leaves 8 sg13g2_buf_16 clock_sram]
+set sram_root [drive sg13g2_buf_16 sram_clock_root [expr {[um [$clock_pin_box xMin]] - 12.0}] [expr {[um [$clock_pin_box yMax]] + 20.0}] \
+    [lmap point $sram_leaves {lindex $point 2}]]
+[[[$block findInst sram_clock_root] findITerm X] getNet] rename sram_clk
+$sram_root connect $clock_net
+assign_ndr -ndr clock_trunk -net sram_clk
+foreach leaf $sram_leaves {
+    assign_ndr -ndr clock_trunk -net [[[[[lindex $leaf 2] getInst] findITerm X] getNet] getName]
+}
+detailed_placement
 global_connect
 
 write_db $out/5_1_cts_registers.odb

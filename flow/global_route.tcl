@@ -6,7 +6,7 @@ read_sdc $::env(SDC_FUNC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 file mkdir $out/reports
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock $::env(CLOCK_LAYERS)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # Metal2 carries most pin access, so it gives up the most capacity to keep detailed routing short

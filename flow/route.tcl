@@ -4,7 +4,7 @@ read_db $out/5_3_global_route.odb
 read_guides $out/5_3_route.guide
 file mkdir $out/reports
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock $::env(CLOCK_LAYERS)
 
 # Plain fill only. The kit's decap cells break M1.b.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -13,6 +13,7 @@ SKEW_STAGE    ?= $(FINAL_STAGE)
 SKEW_CORNERS  ?= slow typ fast
 TM2_GDS       ?= $(FLOW_OUT)/$(FINAL_STAGE).gds
 SCAN_CHAINS   ?= $(FLOW_OUT)/reports/scan_chains.txt
+SCAN_CHAINS_CTS ?= $(SCAN_CHAINS)
 IR_FOLDER     ?= build/signoff-full/ir
 
 # No check depends on a flow target, so that a check never starts the flow. Each reads the
@@ -35,7 +36,7 @@ check-scan: $(addprefix check-scan-,$(SCAN_STAGES))
 check-scan-%:
 	$(call write_netlist,$*,$(CHECKS_OUT)/scan_$*)
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(CHECKS_OUT)/scan_$*/netlist.v \
-	    --chains $(SCAN_CHAINS) --out $(CHECKS_OUT)/scan_$*
+	    --chains $(if $(filter 4_place,$*),$(SCAN_CHAINS),$(SCAN_CHAINS_CTS)) --out $(CHECKS_OUT)/scan_$*
 
 # Outputs known after reset, on RTL, the synthesized netlist and the final netlist
 check-xprop: $(addprefix check-xprop-,$(XPROP_DESIGNS))

@@ -34,7 +34,8 @@ UNITS = [
 # named after the net it drives, which can hold a unit's name, so these go first.
 BUFFERS = (r"clkbuf_|clkload\d|delaybuf_|sram_clock_root$|\w+_input_buffer\d*$|place\d|wire\d|hold\d"
            r"|fanout\d|input\d|output\d|max_length\d|load_slew\d|rebuffer\d|split\d|ANTENNA_"
-           r"|clock_domain_delay_\d|clock_regs_padding$|core_reset_delay$|pulse_table_output_\d")
+           r"|clock_domain_delay_\d|clock_regs_padding$|core_reset_delay$|pulse_table_output_\d"
+           r"|clock_(trunk|branch_\d+|tap_\d+|ungated_\d+|sram_\d+)$")
 BUFFER_COLOUR = "#b8b8b8"
 BUFFER_TEXT = "clock tree, repair buffers, antenna diodes"
 

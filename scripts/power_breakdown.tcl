@@ -77,8 +77,10 @@ foreach port {clk pclk} {
             } elseif {$name eq "sram_clock_root" || $branch eq "sram"} {
                 set next_branch sram
                 set kind "SRAM branch"
-            } elseif {[string match delaybuf* $name]} {
+            } elseif {[string match delaybuf* $name] || [string match clock_domain_delay_* $name]} {
                 set kind "padding delay buffer"
+            } elseif {[regexp {^clock_(trunk|branch_\d+|tap_\d+)$} $name]} {
+                set kind "trunk and distribution"
             } elseif {$root ne $port} {
                 set kind "gated subtree"
             } else {
