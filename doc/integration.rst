@@ -421,48 +421,47 @@ crossings (``signoff/power_feed_single_port.toml``).
      - SRAM clock pins, mean
    * - ``clk``
      - slow
-     - 2.587
-     - 2.400
-     - 2.875
-     - 1.219
+     - 1.628
+     - 1.452
+     - 1.735
+     - 0.537
    * - ``clk``
      - typ
-     - 1.606
-     - 1.492
-     - 1.766
-     - 0.776
+     - 1.050
+     - 0.937
+     - 1.107
+     - 0.368
    * - ``clk``
      - fast
-     - 1.068
-     - 0.988
-     - 1.151
-     - 0.535
+     - 0.720
+     - 0.641
+     - 0.763
+     - 0.268
    * - ``pclk``
      - slow
-     - 0.674
-     - 0.631
-     - 0.724
+     - 0.726
+     - 0.709
+     - 0.739
      -
    * - ``pclk``
      - typ
-     - 0.422
-     - 0.396
-     - 0.456
+     - 0.457
+     - 0.446
+     - 0.465
      -
    * - ``pclk``
      - fast
-     - 0.284
-     - 0.266
-     - 0.305
+     - 0.309
+     - 0.299
+     - 0.316
      -
 
-Release 1.3 rebuilt the derivative's clock tree with smaller buffers for power (specification,
-clock tree and power of the derivative), so its ``clk`` insertion is about 0.77 ns longer than
-the base's at the slow corner (2.587 against 1.821 ns) and 0.5 ns longer than in release 1.2,
-with 3,635 registers on it. The top must balance against the derivative's own Liberty models
-rather than the base's or those of release 1.2. The abstract of release 1.3 differs from release
-1.2's only in the antenna gate areas of 67 input pins, whose first cells changed with the new
-repair.
+Release 1.4 planned the derivative's clock tree from its pin (specification, clock tree of the
+derivative), so its ``clk`` insertion is 1.63 ns at the slow corner, shorter than the base's
+1.82 ns and than the 2.59 ns of release 1.3, with 3,635 registers on it. The top must balance
+against the derivative's own Liberty models rather than the base's or those of an earlier
+release. The abstract of release 1.4 differs from release 1.3's only in the antenna gate areas
+of 21 input pins, whose first cells changed with the new repair, and the pin order is the same.
 
 In BIST the derivative's line buffers and tag buffer look as in the base (512x32 and
 512x16), so a BIST program for the base runs unchanged. In functional use the buffers differ
@@ -470,9 +469,9 @@ in one respect that the top cannot see at the ports: columns 0 and 1 of a strip'
 take an undefined word as their context, which feeds no output (specification, single-port
 derivative).
 
-The port timing tables below were written by ``make port-timing`` in the release 1.3 run,
+The port timing tables below were written by ``make port-timing`` in the release 1.4 run,
 from the views of the three revisions and the derivative. The tables of the three revisions
-are the same as in release 1.1, and the derivative's changed with its clock tree in release
-1.3.
+are the same as in release 1.1, and the derivative's changed with its clock tree in releases
+1.3 and 1.4.
 
 .. include:: port_timing.rst

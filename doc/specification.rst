@@ -1413,7 +1413,7 @@ Plan
   levels from the pin: the trunk, a branch, a tap and the gate.
 - **Subtrees and leaves.** The builder builds each gated net and each ungated root's net,
   with buf_8 levels and buf_4 leaves that drive at most eight register clock pins within
-  60 um (the Liberty fanout limit), and no dummy loads. Its trees are two to four levels deep.
+  60 um (the Liberty fanout limit), and no dummy loads. Its trees are two to five levels deep.
   A domain whose mean arrival is more than 50 ps ahead of the register-weighted 90th
   percentile of the domains gets buf_4 cells ahead of its gate or root, one for each 120 ps it
   lacks.
@@ -1513,8 +1513,11 @@ timed for removal in the test modes and is bounded only by the 8 ns maximum dela
 
 Release 1.3 built the derivative's tree with the builder alone, from the port down (19
 levels and 2.59 ns of insertion at the slow corner), and release 1.2 with the base's buf_16
-throughout, which spent 11.2 of its 24.3 mW on the clock. The measured figures of the
-planned tree, set against this plan, are in the record of the clock trunk.
+throughout, which spent 11.2 of its 24.3 mW on the clock. With the planned tree the
+derivative's registers arrive on average 1.63 ns after the pin at the slow corner, within 0.28 ns of
+one another, behind 214 hold delay cells, and it draws 19.2 mW on the workload at the
+typical corner, 6.3 mW of it clock (sign-off of release 1.4). The measured figures, set
+against this plan, are in the record of the clock trunk.
 
 .. image:: ../runs/single_port_layout_clock_tree.png
    :width: 100%

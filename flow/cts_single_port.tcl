@@ -204,7 +204,7 @@ twin_overloaded_clock_buffers
 
 # Gate domains balanced
 # The builder leaves the registers behind each clock gate within a few tens of picoseconds of
-# one another, but its subtrees are two to four levels deep, so the domains' means lie apart.
+# one another, but its subtrees are two to five levels deep, so the domains' means lie apart.
 # Hold repair would then pad every short path from an early domain into a late one.
 # Each domain more than 50 ps early against the register-weighted 90th percentile of the
 # domains before balancing gets buf_4 cells ahead of its gate, one for each 120 ps it lacks, a

@@ -55,7 +55,7 @@ Levels from the pin to a register are 8 to 10 (mean 9.26: 75 registers at 8, 2,5
 1,010 at 10), against 13 to 19 (mean 15.65) in release 1.3. The SRAM pins are two levels from
 the pin. The mean lies 0.17 ns (slow) above the plan. The plan's path has no balancing cell,
 and the domains spread across the die (the window's level gates, the pipe and hold gates of
-the line buffers) get four-level subtrees with repeaters from the builder, so the balancing
+the line buffers) get subtrees of four and five levels with repeaters from the builder (1,314 registers), so the balancing
 target lies above the planned path. The wire is cheaper than planned: the extraction reads
 0.07 to 0.08 fF/um at typical on the trunk, branch and tap nets (for example
 ``clock_trunk_net``, 1,658 um routed, 162 fF with its two pins), against the 0.09 fF/um of
@@ -224,12 +224,16 @@ leaves the planned nets unrepeated (the stock repair runs only on the base's tre
 estimates the clock wires at the rule's resistance while it balances, which brought the
 spread to 0.283 ns and the mean to 1.628 ns.
 
-Timing of the released attempt (sign-off's extraction, working run ``build/signoff-c``):
-setup in the functional mode 0.836 / 2.402 / 3.248 ns at slow / typical / fast (worst
-``sr_valid`` into ``u_strip_input.line_event``, as in 1.3), hold 0.071 ns at fast in the
-test modes and 0.091 ns in the functional mode (``apb_pwdata[0]`` into
-``u_cdc_handshake.request_write_data[0]``). SRAM reads (``make sp-macro-paths``): line
-buffer 3.054 ns, tag buffer 3.083 ns, pulse table 1.903 ns.
+Timing of the released attempt (sign-off's extraction): setup in the functional mode
+0.836 / 2.402 / 3.248 ns at slow / typical / fast, hold 0.071 ns at fast in the test modes
+and 0.091 ns in the functional mode (``apb_pwdata[0]`` into
+``u_cdc_handshake.request_write_data[0]``). The worst setup path is release 1.3's,
+``sr_valid`` into ``u_strip_input.line_event``, 0.23 ns tighter: its register now arrives
+0.029 ns before the mean clock arrival instead of 0.114 ns after it (own port-skew report,
+slow), and the input budget counts from the mean. SRAM reads (``make sp-macro-paths``): line
+buffer 3.054 ns, tag buffer 3.083 ns, pulse table 1.903 ns. The worst IR drop, 1.31 mV
+(0.52 mV in 1.3), lies on ``VSS`` at the east branch buffer, a buf_16 that switches 0.2 pF
+of branch wire every cycle.
 
 What was not tried: a trunk of two buf_16 in parallel, gate cloning for the domains spread
 across the die, and moving late domains up one level of the distribution instead of padding

@@ -40,3 +40,7 @@ power-recovery-route,918aaf8,sign-off,1.069,0.000,0.049,0,0,452392,"working run 
 release-1.3,899ae0c,sign-off,1.069,0.000,0.049,0,0,452392,"make signoff from a clean clone with --record (119 min): base PASS (29), 120 MHz PASS (31), 130 MHz PASS (31), derivative PASS (30); --release PASS on all four (30, 32, 32, 31) in 11 min side by side; own checks pass; base, rounds and released views byte-identical to release 1.2; derivative 19.816 mW, goal 22.0"
 ci-fresh-clone-1.3-candidate,899ae0c,placement,,,,,,,".ci/run in a fresh clone with empty HOME beside the release run: no failing step in 15 min 1 s, grad-planes 12 of 12 at 3 and at 2"
 ci-fresh-clone-1.3,41c6eaf,placement,,,,,,,".ci/run in a fresh clone with empty HOME, base and derivative, grad-planes at 3 and 2: exit 0 in 810 s"
+clock-trunk-attempts,8a726ea,hold round,,,,0,,,"planned trunk of the derivative, variants of the working tree: 1 root buffer at the branches' centroid, SRAM branch from the trunk buffer (stopped at the clock tree: SRAM lead 0.33 ns by estimate); 2 SRAM branch of two levels from the port, stock repeaters, balancing on 2.49 ohm/um (mean 1.731 ns, spread 0.443 ns at slow, 315 hold cells); 3 repeaters to the plan, balancing on 0.26 ohm/um (released, below)"
+clock-trunk-route,8a726ea,sign-off,0.836,0.000,0.071,0,0,446012,"working run build/signoff-sp: 19.248 mW (clock 6.269), insertion 1.628 ns, spread 0.283 ns, 214 hold cells, line-buffer read 3.054 ns; every check passes but rebuilt (abstract antenna areas, renewed) and record (figures moved)"
+ci-fresh-clone-1.4,8a726ea,placement,,,,,,,".ci/run in a fresh clone with empty HOME beside the release run (both flows and sign-off runs of make signoff): exit 0 in 1084 s"
+release-1.4,8a726ea,sign-off,0.836,0.000,0.071,0,0,446012,"make signoff from a clean clone with --record (78 min, base and derivative side by side): base PASS (29), 120 MHz PASS (31), 130 MHz PASS (31), derivative PASS (30); --release PASS on all four (30, 32, 32, 31) in 16 min side by side; own checks pass; base, rounds and released views byte-identical to release 1.3; derivative insertion 1.628 ns, spread 0.283 ns, 214 hold cells, 19.248 mW (clock 6.269)"

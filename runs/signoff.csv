@@ -54,16 +54,16 @@ edge_smoother_single_port,bench_latency_cycles,10
 edge_smoother_single_port,bench_pixel_rate_permille,992
 edge_smoother_single_port,bench_workload_end_ns,592151
 edge_smoother_single_port,bench_workload_start_ns,413874
-edge_smoother_single_port,cell_area_um2,452392
+edge_smoother_single_port,cell_area_um2,446012
 edge_smoother_single_port,core_area_um2,1.84389e+06
 edge_smoother_single_port,die_area_um2,1.93239e+06
 edge_smoother_single_port,excepted_endpoints,432
 edge_smoother_single_port,exceptions,10
-edge_smoother_single_port,hold_slack_ns,0.048938
+edge_smoother_single_port,hold_slack_ns,0.070963
 edge_smoother_single_port,max_delays_ns,8
 edge_smoother_single_port,period_ns,8.695
-edge_smoother_single_port,power_mw,19.8157
-edge_smoother_single_port,setup_slack_ns,1.06935
+edge_smoother_single_port,power_mw,19.2477
+edge_smoother_single_port,setup_slack_ns,0.836124
 edge_smoother_single_port,synth_cells,17999
 edge_smoother_single_port,timed_endpoints,38204
-edge_smoother_single_port,wire_length_um,1.54498e+06
+edge_smoother_single_port,wire_length_um,1.52188e+06

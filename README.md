@@ -14,39 +14,40 @@ hold two columns per word.
 
 ![Routed layout](runs/layout_final.png)
 
-**Release 1.3** is commit 899ae0c. Built by `make signoff` from a clean checkout of that
+**Release 1.4** is commit 8a726ea. Built by `make signoff` from a clean checkout of that
 commit, the 115 MHz base, the 120 MHz ECO revision, the 130 MHz ECO revision and the
 single-port derivative all give **SIGNOFF PASS** from the installed `signoff` command, and
 `signoff run --release` passes on all four. The project's own checks pass on the four
 databases, and the base's and both ECO rounds' databases, DEFs and netlists are
-byte-identical to release 1.2's. Release 1.3 recovers the derivative's power: 19.8 mW on the
-workload instead of 24.3 mW, with the clock at 6.8 mW instead of 11.2 mW
-(`runs/power-recovery.rst`). The figures below come from that run (`runs/release-1.3.rst`),
-and `runs/signoff.csv` was recorded by it. Releases 1.2 (commit 5235b12), 1.1 (commit
-0da79f9) and 1.0 (commit e701f4f) are described in `runs/release-1.2.rst`,
+byte-identical to release 1.3's. Release 1.4 plans the derivative's clock tree from its pin
+(`runs/clock-trunk.rst`): register insertion 1.63 ns at the slow corner instead of 2.59 ns,
+214 hold delay cells instead of 640, 19.25 mW on the workload instead of 19.82 mW. The
+figures below come from that run (`runs/release-1.4.rst`), and `runs/signoff.csv` was
+recorded by it. Releases 1.3 (commit 899ae0c), 1.2 (commit 5235b12), 1.1 (commit 0da79f9)
+and 1.0 (commit e701f4f) are described in `runs/release-1.3.rst`, `runs/release-1.2.rst`,
 `runs/release-1.1.rst` and `runs/release-1.0.rst`.
 
 ## Targets and results
 
-| target | specification | base, 115 MHz | ECO, 120 MHz | ECO, 130 MHz | single-port derivative, 115 MHz (release 1.2 in brackets) |
+| target | specification | base, 115 MHz | ECO, 120 MHz | ECO, 130 MHz | single-port derivative, 115 MHz (release 1.3 in brackets) |
 |---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS (29 checks), release PASS (30) | PASS (31 checks), release PASS (32) | PASS (31 checks), release PASS (32) | PASS (30 checks), release PASS (31) |
 | core clock period | 8.695, 8.333, 7.692 ns | 8.695 ns | 8.333 ns | 7.692 ns | 8.695 ns |
-| setup slack, func, slow / typ / fast | >= 0 | 0.439 / 2.109 / 3.047 ns | 0.077 / 1.747 / 2.685 ns | 0.166 / 1.705 / 2.430 ns | 1.069 / 2.522 / 3.312 ns (0.631 / 2.403 / 3.236) |
-| hold slack, worst of func, shift, capture, slow / typ / fast | >= 0 (ECO: 30 ps target) | 0.029 / 0.027 / 0.011 ns | 0.241 / 0.114 / 0.041 ns | 0.241 / 0.114 / 0.041 ns | 0.112 / 0.088 / 0.049 ns (0.099 / 0.056 / 0.015) |
-| shift and capture setup, slow | >= 0 | 6.846 ns | 6.846 ns | 6.538 ns (crossing bound 7.692 ns) | 6.840 ns (6.782) |
+| setup slack, func, slow / typ / fast | >= 0 | 0.439 / 2.109 / 3.047 ns | 0.077 / 1.747 / 2.685 ns | 0.166 / 1.705 / 2.430 ns | 0.836 / 2.402 / 3.248 ns (1.069 / 2.522 / 3.312) |
+| hold slack, worst of func, shift, capture, slow / typ / fast | >= 0 (ECO: 30 ps target) | 0.029 / 0.027 / 0.011 ns | 0.241 / 0.114 / 0.041 ns | 0.241 / 0.114 / 0.041 ns | 0.274 / 0.140 / 0.071 ns (0.112 / 0.088 / 0.049) |
+| shift and capture setup, slow | >= 0 | 6.846 ns | 6.846 ns | 6.538 ns (crossing bound 7.692 ns) | 6.913 ns (6.840) |
 | APB clock | 50 MHz, asynchronous | met (in the func slack above) | met | met | met |
 | throughput in a strip | >= 990 per 1000 cycles | 992 | 992 | 992 | 992 |
 | latency | <= 12 cycles | 10 in every bench run | 10 | 10 | 10 in every bench run |
 | standard cells changed since the base | <= 4% | | 1 hold buffer added (0.00%), 5 nets rerouted | 59 (0.25%): 37 removed, 9 added, 13 resized; 108 nets rerouted | a level of its own |
-| port registers against the mean clock arrival | 300 ps | 0.271 ns (sign-off), 0.192 ns worst (own check, slow) | 0.271 ns | 0.271 ns | 0.288 ns (sign-off, with macros), 0.184 ns worst (own check, slow) (0.331, 0.218) |
-| static IR drop, fed from TopMetal2 every 200 um | 3% (block's share 1%) | 0.081% (0.97 mV) | 0.084% (1.01 mV) | 0.090% (1.08 mV) | 0.043% (0.52 mV) (0.063%) |
-| worst supply current density | kit's limits | 17.0% of the limit (Metal1), other layers under 1.5% | 17.8% (Metal1) | 19.3% (Metal1) | 13.2% (Metal1) (16.5%) |
-| power on the workload | about 110 mW estimated | 32.5 mW (SRAMs 16.2, clock 9.9) | 33.2 mW | 37.9 mW | at most 22.0 mW: 19.8 mW (SRAMs 5.8, clock 6.8) (24.3 mW, clock 11.2) |
-| derivative clock tree | release 1.3: clock power at most 9.0 mW | | | | 6.8 mW; insertion 2.588 ns, skew 0.475 ns (sign-off, slow) (2.135, 0.546); 1,062 buf_8, 187 buf_4, 16 buf_16 on the SRAM branch (1,200 buf_16) |
-| derivative hold buffers | release 1.3: at most 500, fast-corner hold at least 15 ps | | | | **640, missed** (1,862); hold 49 ps at the fast corner |
-| derivative standard-cell area, routed | | | | | 452,392 um2 (499,659) |
-| outline | at most 2,371,000 um2, fixed at RTL freeze | die 2162.88 x 1096.20 um (2,370,949 um2), 57.5% routed | same | same | at most 1,950,000 um2: die 1951.20 x 990.36 um (1,932,390 um2), 57.3% routed (59.8%) |
+| port registers against the mean clock arrival | 300 ps | 0.271 ns (sign-off), 0.192 ns worst (own check, slow) | 0.271 ns | 0.271 ns | 0.176 ns (sign-off, with macros), 0.099 ns worst (own check, slow) (0.288, 0.184) |
+| static IR drop, fed from TopMetal2 every 200 um | 3% (block's share 1%) | 0.081% (0.97 mV) | 0.084% (1.01 mV) | 0.090% (1.08 mV) | 0.109% (1.31 mV) (0.043%) |
+| worst supply current density | kit's limits | 17.0% of the limit (Metal1), other layers under 1.5% | 17.8% (Metal1) | 19.3% (Metal1) | 13.6% (Metal1) (13.2%) |
+| power on the workload | about 110 mW estimated | 32.5 mW (SRAMs 16.2, clock 9.9) | 33.2 mW | 37.9 mW | at most 22.0 mW, release 1.4 at most 19.82 mW: 19.25 mW (SRAMs 5.83, clock 6.27) (19.82 mW, clock 6.82) |
+| derivative clock tree | release 1.4: insertion at most 1.8 ns, spread at most 0.40 ns, clock power at most 6.82 mW, line-buffer read slack at least 1.0 ns | | | | insertion 1.628 ns, spread 0.283 ns (slow, clock report and sign-off) (2.588, 0.475); 6.27 mW; 8 to 10 levels from the pin (13 to 19); 7 buf_16, 1,045 buf_8, 220 buf_4 (16, 1,062, 187); line-buffer read 3.054 ns (3.052) |
+| derivative hold buffers | at most 500, fast-corner hold at least 15 ps | | | | 214: 100 on port inputs, 8 on scan paths, 3 shared with scan, 103 functional (640, missed in 1.3); hold 71 ps at the fast corner |
+| derivative standard-cell area, routed | | | | | 446,012 um2 (452,392) |
+| outline | at most 2,371,000 um2, fixed at RTL freeze | die 2162.88 x 1096.20 um (2,370,949 um2), 57.5% routed | same | same | at most 1,950,000 um2: die 1951.20 x 990.36 um (1,932,390 um2), 56.9% routed (57.3%) |
 | south pin field | spread, grouped, clocks clear | x = 1452.96 to 1607.04 um, 0.48 or 0.96 um steps, clocks 2.88 um clear | same | same | x = 1651.20 to 1914.24 um, same groups and clearances |
 | routing | Metal1 to Metal5, no TopMetal2 | 0 overflow, 0 router markers, 0 TopMetal2 shapes | same | same | same |
 | DRC, LVS, antennas | clean, no waiver | 0 markers, clean, clean | 0 markers, clean, clean | 0 markers, clean, clean | 0 markers, clean, clean |
@@ -55,20 +56,23 @@ and `runs/signoff.csv` was recorded by it. Releases 1.2 (commit 5235b12), 1.1 (c
 
 The requirements' 31,000 cells was an estimate made before trial synthesis. The
 specification's ceiling is now twice the 16,907 cells of trial synthesis (34,000), and the
-outline is the one fixed at RTL freeze. Run time of release 1.3: 119 minutes for `make
-signoff` on 8 threads (ECO rounds and the derivative's hold round on 4), the first 15 of
-them beside a CI run, then 11 minutes for the four release runs side by side.
+outline is the one fixed at RTL freeze. Run time of release 1.4: 78 minutes for `make
+signoff` on 8 threads (ECO rounds and the derivative's hold round on 4), with the base and
+the derivative side by side and the first 18 minutes beside a CI run, then 16
+minutes for the four release runs side by side.
 
 The single-port derivative (`runs/single-port.rst`) keeps the base's function, ports,
 clocks, budgets, latency and BIST view, with the four line buffers and the tag buffer on
 single-port macros that hold columns 2k and 2k+1 in one word, bit-interleaved. Each buffer
 reads a word once per two columns, and a write that meets a read waits one edge in a
 holding register. Its macros take 0.603 mm2 instead of 0.872 mm2, its die is 18% smaller
-and, with the clock tree of release 1.3, its power on the workload 39% lower (19.8 against
-32.5 mW). The line-buffer read has 3.052 ns of slack at 115 MHz (`make sp-macro-paths`, on
-sign-off's slow-corner extraction), the early SRAM branch being 1.37 ns ahead of the
-longer register tree. The two-port read is what leaves the base's faster revisions their
-least margin.
+and its power on the workload 41% lower (19.2 against 32.5 mW). Since release 1.4 its clock
+tree is planned from the pin (`runs/clock-trunk.rst`): a buf_16 trunk to two branches and
+eleven taps on Metal4 and Metal5 with a wide rule, the builder's subtrees below the clock
+gates, an SRAM branch of two levels, and scan chains ordered by clock leaf. The line-buffer
+read has 3.054 ns of slack at 115 MHz (`make sp-macro-paths`, on sign-off's slow-corner
+extraction), the early SRAM branch being 1.09 ns ahead of the registers. The two-port read
+is what leaves the base's faster revisions their least margin.
 
 The 130 MHz revision is a second ECO round on the routed 120 MHz round (`runs/eco-130.rst`).
 At 7.692 ns the released 120 MHz database failed setup only on the strip-reader inputs
@@ -97,12 +101,22 @@ the specification's floorplan section); releases 1.0 and 1.1. The single-port de
 (`runs/single-port.rst`): its RTL under `rtl/single_port/` with the base's RTL unchanged,
 its own testbench and an exhaustive check of the buffer schedule (`verif/single_port/`),
 its floorplan, layout, sign-off, own checks, hand-off views and integration notes; releases
-1.2 and 1.3. Release 1.3's power recovery of the derivative (`runs/power-recovery.rst`): the
-breakdown of release 1.2's power by clock-tree part (`make power-breakdown`), a clock tree
-sized for power with balanced gate domains (`flow/cts_single_port.tcl`, picture
-`runs/single_port_layout_clock_tree.png` beside release 1.2's
-`runs/single_port_clock_tree_release_1.2.png`), hold repaired at global route and by a
-round on sign-off's extraction, the pulse-table outputs buffered at the pin. The locked bench
+1.2, 1.3 and 1.4. Release 1.3's power recovery of the derivative (`runs/power-recovery.rst`):
+the breakdown of release 1.2's power by clock-tree part (`make power-breakdown`), a clock tree
+sized for power with balanced gate domains, hold repaired at global route and by a round on
+sign-off's extraction, the pulse-table outputs buffered at the pin. Release 1.4's planned
+clock tree of the derivative (`runs/clock-trunk.rst`, specification's section on the
+derivative's clock tree): the plan computed from the kit's Liberty and technology LEF
+(`scripts/clock_plan.py`), a trunk, branches and taps built by query from the pin and the
+placed registers on Metal4 and Metal5 with a rule of double width and spacing, an SRAM branch
+of two levels, the builder only below the clock gates (`flow/cts_single_port.tcl`), scan
+chains ordered by clock leaf (`flow/scan_leaf_order.tcl`), hold delay cells by class (`make
+sp-hold-cells`), and the tree picture `runs/single_port_layout_clock_tree.png` beside release
+1.3's `runs/single_port_clock_tree_release_1.3.png` and release 1.2's
+`runs/single_port_clock_tree_release_1.2.png`. Every target of release 1.4 is met:
+insertion 1.628 ns (at most 1.8), spread 0.283 ns (at most 0.40), port registers within
+0.108 ns of the mean, line-buffer read slack 3.054 ns (at least 1.0), 214 hold delay cells
+(at most 500), clock power 6.269 mW (at most 6.82) and total 19.248 mW (at most 19.82). The locked bench
 also runs on the RTL at `GRAD_PLANES` 3 and 2 in CI (`make grad-planes`), and passes.
 
 Open and known weaknesses:
@@ -145,29 +159,26 @@ Open and known weaknesses:
 - **Derivative: the read port during a write.** The schedule relies on `A_DOUT` holding
   its word through a write with `A_REN` low. The kit's model does so; the datasheet shows
   it only in its timing diagram.
-- **Derivative: hold buffers.** Release 1.3 set a target of at most 500 hold delay cells
-  for the derivative. Five attempts (gate domains balanced, repair at global route only,
-  domains balanced at the fast corner, every leaf balanced, a shorter tree) reached 640 at
-  best, 294 of them
-  on scan paths alone and 102 on nets shared with scan inputs. Balancing every leaf left as
-  many endpoints to repair. By our reading, the 5% derate on two clock paths of about 2.6 ns,
-  with the uncertainty and the 0.1 ns margin, takes most of the natural hold slack of paths
-  with no logic, such as a register into the next one's scan input
-  (`runs/power-recovery.rst`). Hold itself is met with
-  49 ps at the fast corner.
-- **Derivative: clock trunk and insertion.** The trunk is the tree builder's H-tree with buf_8
-  levels; a planned trunk of fewer, larger buffers on the upper layers was not tried. The
-  smaller buffers made the register insertion 2.588 ns at the slow corner (2.135 ns in 1.2),
-  while the skew fell to 0.475 ns.
+- **Derivative: clock tree model.** The plan's figures (`scripts/clock_plan.py`) lump
+  each wire's capacitance at its driver and take the technology LEF's capacitance without
+  coupling. They leave out the balancing cells and the deeper subtrees of the domains spread
+  across the die, so the measured mean insertion (1.628 ns at slow) lies 0.17 ns above the
+  planned path (1.460 ns).
+- **Derivative: SRAM leaf nets on Metal2.** The three SRAM leaf buffers drive their pins
+  over nets of up to 1.0 mm. As leaf nets they route with the signals, mostly on Metal2,
+  not on the trunk's layers. The lead of 1.09 ns at slow still covers the SRAM inputs' hold.
+- **Derivative: IR drop** rose from 0.52 to 1.31 mV (0.109% of the supply) with the new
+  tree, within the 1% share of the block. The worst point is on `VSS` at the east branch
+  buffer (`clock_branch_1`, a buf_16 that switches 0.2 pF of branch wire every cycle).
 - **Derivative: no downsizing of logic.** Power recovery by `repair_timing -recover_power` at
   global route saved 0.03 mW and broke the pulse tables' input slew at sign-off, so it is
-  not used. The slow-corner slack left by path group is `clk` 1.069 ns, `pclk` 9.252 ns.
+  not used. The slow-corner setup slack of 0.836 ns is left unused.
 - **Derivative: `vm_` pins** sit 1.26 um apart in the 73 um gap between the pulse-table
   pairs (integration notes).
 - **Derivative: repeated RTL.** Its `line_buffers` repeats the base's E1 and pixel
   registers and its wrapper the base wrapper's BIST guard, because the base's RTL files
   stay unchanged.
-- **Derivative: clock-tree twin.** The tree builder gives the root buffer of each gradient
+- **Derivative: clock-tree twin.** The tree builder gives the root buffer of one gradient
   engine's stage-5 gate 16 branches; the flow gives such a buffer a twin on the same net
   (`flow/cts_common.tcl`). No base net needs it.
 - `signoff/pending` is empty: nothing is waived.
@@ -187,8 +198,8 @@ the locked bench's twelve runs on the RTL at `GRAD_PLANES` 3 and 2 (`make grad-p
 and for the base and the derivative each sign-off's lock, design, bench, coverage and
 mutant checks on the RTL, the flow through global placement with its gates (flow checks,
 floorplan and scan check, `signoff run --early`), the scan shift on the placed netlist and
-the four-state runs. It took 13 minutes 30 seconds in a fresh clone with an empty HOME
-(commit 41c6eaf, exit 0).
+the four-state runs. It took 18 minutes 4 seconds in a fresh clone with an empty HOME
+(commit 8a726ea, exit 0), beside the release run of `make signoff` on the same machine.
 
 `make signoff` rebuilds everything from a clean checkout: the base to GDS and its
 sign-off, the own checks (scan shift, four-state runs, port skew, TopMetal2 spacing, and
@@ -196,14 +207,17 @@ the supply current density as a measurement), ECO round 1 and its 120 MHz sign-o
 round 2 on round 1 and its 130 MHz sign-off, the hand-off views of the three revisions
 (`build/views/base`, `build/views/eco`, `build/views/eco130`: GDS, database, abstract LEF,
 pin order, netlist, Liberty and SPEF per corner, SDC per mode), the port timing table, and
-the own checks on both ECO databases, then the derivative: its flow to GDS with its hold
-round on sign-off's extraction (`build/flow-sp/6_hold.odb`), views, sign-off and own checks
-(`build/views/single_port`, `build/signoff-sp`, `build/checks-sp`). `make signoff SIGNOFF_FLAGS=--record` renews
+the own checks on both ECO databases. Beside that chain it builds the derivative: its flow to
+GDS with its hold round on sign-off's extraction (`build/flow-sp/6_hold.odb`), views,
+sign-off and own checks (`build/views/single_port`, `build/signoff-sp`, `build/checks-sp`). `make signoff SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`. Stage targets: `make synth`, `place`, `cts`, `route`, `final`, `gds`,
 `eco`, `eco130`, `views`, `port-timing`, `placement-picture`, `clock-picture`,
-`macro-paths` (SRAM read paths on sign-off's extraction), `power-breakdown` (a sign-off
-run's power by clock-tree part) and `power-estimate` (the same on a flow stage, with a
-sign-off run's workload activity). The derivative's stages
+`clock-report` (clock arrivals, levels and tree cells at each corner), `macro-paths` (SRAM
+read paths on sign-off's extraction), `hold-cells` (hold delay cells by the paths they pad),
+`power-breakdown` (a sign-off run's power by clock-tree part) and `power-estimate` (the
+same on a flow stage, with a sign-off run's workload activity). `python3
+scripts/clock_plan.py flow/clock_plan_single_port.json` prints the derivative's clock plan
+from the kit's Liberty and technology LEF. The derivative's stages
 are the same targets with an `sp-` prefix (`make sp-synth`, `sp-place`, `sp-gds`), built in
 `build/flow-sp` from `designs/edge_smoother_single_port.json`; `make schedule-check`
 enumerates its buffer schedule.
