@@ -198,8 +198,9 @@ the locked bench's twelve runs on the RTL at `GRAD_PLANES` 3 and 2 (`make grad-p
 and for the base and the derivative each sign-off's lock, design, bench, coverage and
 mutant checks on the RTL, the flow through global placement with its gates (flow checks,
 floorplan and scan check, `signoff run --early`), the scan shift on the placed netlist and
-the four-state runs. It took 18 minutes 4 seconds in a fresh clone with an empty HOME
-(commit 8a726ea, exit 0), beside the release run of `make signoff` on the same machine.
+the four-state runs. It took 15 minutes 37 seconds in a fresh clone with an empty HOME
+(commit e971450, exit 0), and 18 minutes 4 seconds at 8a726ea beside the release run of
+`make signoff` on the same machine.
 
 `make signoff` rebuilds everything from a clean checkout: the base to GDS and its
 sign-off, the own checks (scan shift, four-state runs, port skew, TopMetal2 spacing, and
