@@ -174,7 +174,7 @@ TopVia2 cuts at each crossing. Wide TopMetal2 lines that run side by side for mo
 
 Of the specification's 3% IR limit (36 mV at 1.2 V) the block takes 1% (12 mV) and leaves
 2% to the top's grid, TopVia2 and the package. Sign-off feeds the block at exactly those
-crossings (``signoff/power_feed.toml``, 200 um pitch). In the release run the block's worst
+crossings (``signoff/power_feed.toml``, 200 um pitch) and holds its drop at 1%. In the release run the block's worst
 static drop was 0.97 mV (0.081%) on the base and 1.01 mV (0.084%) on the 120 MHz revision,
 at about 33 mW on the bench's workload, and 1.08 mV (0.090%) on the 130 MHz revision at
 37.9 mW. The worst current density was 19.3% of the kit's limit, on a Metal1 rail of the

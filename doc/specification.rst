@@ -691,7 +691,7 @@ The plan estimated 110 mW (standard cells about 60 mW, SRAMs about 52 mW from th
 read and write energies at 120 MHz). The bench's workload gives about 33 mW on the final
 netlist. The specification's static IR-drop limit of 3% is 36 mV at 1.2 V, and it covers
 the chip top's grid and package as well as the block. The block takes 1% (12 mV) of it
-and leaves 2% to the top.
+and leaves 2% to the top; sign-off holds the block's drop at 1%.
 
 The chip top feeds the block from TopMetal2 straps running west to east, those of each net
 at most 200 um apart, with TopVia2 wherever they cross a TopMetal1 strap of the same net.

@@ -6,8 +6,9 @@ kit = "ihp-sg13g2"
 # The requirements' 31,000 was an estimate before trial synthesis.
 cells = 34000
 
+# Static IR drop: the block's 1% share of the 3% per rail, the chip top keeping 2%
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 1
 
 [routing]
 top_layer = "Metal5"

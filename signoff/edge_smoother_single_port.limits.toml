@@ -6,8 +6,9 @@ kit = "ihp-sg13g2"
 # trial synthesis plus the holding and half-select registers of the single-port buffers
 cells = 35000
 
+# Static IR drop: the block's 1% share of the 3% per rail, the chip top keeping 2%
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 1
 
 [routing]
 top_layer = "Metal5"

@@ -41,7 +41,7 @@ and 1.0 (commit e701f4f) are described in `runs/release-1.3.rst`, `runs/release-
 | latency | <= 12 cycles | 10 in every bench run | 10 | 10 | 10 in every bench run |
 | standard cells changed since the base | <= 4% | | 1 hold buffer added (0.00%), 5 nets rerouted | 59 (0.25%): 37 removed, 9 added, 13 resized; 108 nets rerouted | a level of its own |
 | port registers against the mean clock arrival | 300 ps | 0.271 ns (sign-off), 0.192 ns worst (own check, slow) | 0.271 ns | 0.271 ns | 0.176 ns (sign-off, with macros), 0.099 ns worst (own check, slow) (0.288, 0.184) |
-| static IR drop, fed from TopMetal2 every 200 um | 3% (block's share 1%) | 0.081% (0.97 mV) | 0.084% (1.01 mV) | 0.090% (1.08 mV) | 0.109% (1.31 mV) (0.043%) |
+| static IR drop, fed from TopMetal2 every 200 um | 1%, the block's share of 3% per rail (sign-off's bar) | 0.081% (0.97 mV) | 0.084% (1.01 mV) | 0.090% (1.08 mV) | 0.109% (1.31 mV) (0.043%) |
 | worst supply current density | kit's limits | 17.0% of the limit (Metal1), other layers under 1.5% | 17.8% (Metal1) | 19.3% (Metal1) | 13.6% (Metal1) (13.2%) |
 | power on the workload | about 110 mW estimated | 32.5 mW (SRAMs 16.2, clock 9.9) | 33.2 mW | 37.9 mW | at most 22.0 mW, release 1.4 at most 19.82 mW: 19.25 mW (SRAMs 5.83, clock 6.27) (19.82 mW, clock 6.82) |
 | derivative clock tree | release 1.4: insertion at most 1.8 ns, spread at most 0.40 ns, clock power at most 6.82 mW, line-buffer read slack at least 1.0 ns | | | | insertion 1.628 ns, spread 0.283 ns (slow, clock report and sign-off) (2.588, 0.475); 6.27 mW; 8 to 10 levels from the pin (13 to 19); 7 buf_16, 1,045 buf_8, 220 buf_4 (16, 1,062, 187); line-buffer read 3.054 ns (3.052) |
