@@ -210,7 +210,7 @@ Clocks
 
 The block balances its own trees, and the Liberty models carry the insertion delay. The
 port budgets of the specification count from the mean clock arrival at the block's
-registers.
+registers, sign-off's mean below, which the constraints use.
 
 .. list-table:: Clock arrivals from the pin, in ns, all three revisions
    :header-rows: 1
@@ -281,10 +281,10 @@ development views, and they are identical in all three revisions at every corner
      - budget
    * - ``sr_`` inputs
      - ``clk``
-     - valid 3.7 ns after the clock at the pin
+     - valid 3.7 ns after the mean clock arrival
    * - ``vm_`` outputs
      - ``clk``
-     - captured by the top 4.2 ns before the next edge
+     - captured by the top 4.2 ns before the next mean clock arrival
    * - ``apb_`` inputs and outputs
      - ``pclk``
      - 9 ns

@@ -186,10 +186,11 @@ Ports
      - south
      - scan chain outputs
 
-Port timing: the ``sr_`` inputs arrive 3.7 ns after the clock, the ``vm_`` outputs must be
-stable 4.2 ns before it, and the ``apb_``, ``bist_`` and ``scan_`` ports have 9 ns, 4 ns
-and 16 ns in and out. In test modes every port has 16 ns. The chip top drives every input
-with the strength of ``sg13g2_buf_4`` and loads every output with 20 fF.
+Port timing counts from the mean clock arrival at the block's registers: the ``sr_`` inputs
+arrive 3.7 ns after it, the ``vm_`` outputs must be stable 4.2 ns before the next, and the
+``apb_``, ``bist_`` and ``scan_`` ports have 9 ns, 4 ns and 16 ns in and out. In test modes
+every port has 16 ns. The chip top drives every input with the strength of ``sg13g2_buf_4``
+and loads every output with 20 fF.
 
 Pixel streams
 -------------
@@ -240,7 +241,7 @@ on write. An address not listed here ends with ``apb_pslverr``.
    * - 0x0020
      - STATUS
      - RO
-     - 0 ``enable``, 1 ``running`` (stream control in RUN), 2 ``busy`` (a valid bit v0 to v10 set), 3 ``bist_active``
+     - 0 ``enable``, 1 ``running`` (stream control in RUN), 2 ``busy`` (a valid bit v0 to v10 set at the previous ``clk`` edge, so it follows ``running`` one cycle late at a strip start), 3 ``bist_active``
    * - 0x0024
      - STRIPS
      - RO, guarded clear
@@ -318,7 +319,9 @@ data are sampled in the first cycle of the access phase. ``apb_pready`` goes hig
 cycle at the end. A transfer that reaches the core takes a few cycles of both clocks, about seven
 ``pclk`` cycles of access phase for a register and nine for a table word at the plan's
 frequencies. The testbench must not rely on a count. A transfer while the core is in reset ends with ``apb_pslverr`` in
-the second cycle of its access phase.
+the second cycle of its access phase when that phase is first sampled at the fourth ``pclk``
+edge after ``rst_n`` falls or later. One sampled earlier ends with ``apb_pslverr`` by the
+fifth edge.
 
 Requests that meet
 ------------------
@@ -349,7 +352,8 @@ Requests that meet
      - One at a time by the APB protocol.
    * - APB transfer and core reset
      - A transfer in progress, or started while the core is in reset, ends with
-       ``apb_pslverr`` and has no effect unless the core had already completed it.
+       ``apb_pslverr`` and has no effect. One that the core had already completed keeps its
+       effect and may end with or without ``apb_pslverr``.
    * - APB transfer and APB reset
      - The transfer is abandoned without ``apb_pready``. The core finishes a request that it
        had already seen, and its effect stays.
@@ -360,7 +364,8 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a two-flop synchronizer in
-their own clock domain. Both clocks must run while either reset is asserted.
+their own clock domain. Both clocks must run while either reset is asserted. Outside
+resets, ``pclk`` may stop while no APB transfer is in progress.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +377,7 @@ their own clock domain. Both clocks must run while either reset is asserted.
    * - ``rst_n``
      - 5 ``pclk`` periods and 5 ``clk`` periods (100 ns at the plan's clocks)
      - pixel path, stream control, configuration, counters, BIST state, ``vm_`` outputs, the core side of the handshake
-     - APB interface; pulse tables are undefined
+     - APB interface; pulse tables, line buffers and tag buffer are undefined
    * - ``presetn``
      - 5 ``pclk`` periods and 5 ``clk`` periods (100 ns)
      - APB interface and its side of the handshake
@@ -395,12 +400,16 @@ when the release meets the synchronizer's setup time):
   on, pixels are handled by the stream control. Because ``enable`` is 0 after reset, they
   are dropped and counted until software sets ``enable`` and a strip starts.
 - APB transfers end with ``apb_pslverr`` until the APB side has seen the core leave
-  reset, about two ``clk`` and three ``pclk`` cycles after ``rst_n`` rises. A transfer in
-  the first ``pclk`` cycle after ``rst_n`` rises always ends with ``apb_pslverr``.
+  reset, about two ``clk`` and three ``pclk`` cycles after ``rst_n`` rises. A transfer whose
+  access phase is first sampled at the first ``pclk`` edge after ``rst_n`` rises always ends
+  with ``apb_pslverr``.
 - ``apb_pready`` stays low while the APB side is in reset and for at least three ``pclk``
-  edges after ``presetn`` rises. No transfer starts before the fourth edge. A transfer held
-  in its access phase across the release is served after it.
-- BIST accesses are ignored while the core is in reset.
+  edges after ``presetn`` rises. No transfer starts before the fifth ``pclk`` edge after
+  ``presetn`` rises, and one held in its access phase across the release starts there (exact
+  when the release meets the synchronizer's setup time).
+- BIST accesses are ignored while the core is in reset. With ``bist_en`` high through a core
+  reset, the session restarts: the first access may be sampled at the eleventh ``clk`` edge
+  after ``rst_n`` rises.
 
 BIST
 ----
@@ -409,15 +418,18 @@ BIST gives the tester direct access to the nine macros through their own BIST pi
 
 1. Disable the core (``enable`` = 0) and wait until idle.
 2. Raise ``bist_en`` and hold it. The first access may be sampled at the eighth rising edge
-   after the edge that first samples ``bist_en`` high.
+   after the edge that first samples ``bist_en`` high. This holds also when the rise is held
+   back by a table access.
 3. Each cycle, one access may be driven: ``bist_sel``, ``bist_addr`` and either
    ``bist_we`` with ``bist_wdata`` or ``bist_re``. With both high the access is a write. Writes and reads may follow each other
-   in consecutive cycles.
+   in consecutive cycles. Accesses act in the order sampled, so a read right after a write to
+   the same word returns the new word.
 4. A read returns its word on ``bist_rdata`` exactly three cycles after the edge that
    sampled ``bist_re``, zero-extended for the 16-bit macros. In every other cycle
    ``bist_rdata`` is 0.
 5. The last access must be sampled at least one edge before the edge that samples
-   ``bist_en`` low. The macros leave BIST mode with the same guard cycles.
+   ``bist_en`` low. The macros leave BIST mode with the same guard cycles: ``bist_active``
+   clears at the fourth ``clk`` edge after the edge that samples ``bist_en`` low.
 6. Before setting ``enable`` again, software reads STATUS until bit 3 (``bist_active``) is
    0. The guard cycles after the fall of ``bist_en`` also block functional writes, so a
    strip started within them would lose the line-buffer write of its first pixel, which
@@ -443,8 +455,9 @@ BIST gives the tester direct access to the nine macros through their own BIST pi
      -
 
 While BIST is active, table accesses over APB end with ``apb_pslverr`` and STATUS bit 3 reads
-1. BIST writes change the line buffers, so the next strip after BIST starts as after any
-other interruption: its first two lines are context.
+1. While ``bist_en`` is low and STATUS bit 3 reads 0, ``bist_we`` and ``bist_re`` are
+ignored. BIST writes change the line buffers, so the next strip after BIST starts as after
+any other interruption: its first two lines are context.
 
 Scan
 ----

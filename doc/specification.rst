@@ -60,7 +60,8 @@ Strip geometry
 The formatter sends a page as vertical strips. Every line of a strip has exactly 512
 pixels, x = 0 to 511, with a 2-pixel halo on the left (x = 0, 1) and on the right
 (x = 510, 511). A strip has H lines, y = 0 to H-1, with H of at least 5. H is not
-configured; a strip ends when the next one starts. The first two and last two lines are the
+configured; a strip ends when the next one starts. A strip of fewer than five lines gives
+no output, and its strip start, completed lines and any line-length error are counted. The first two and last two lines are the
 page's top and bottom context.
 
 Output pixel (x, y) exists for x = 2 to 509 and y = 2 to H-3. It is computed from the 5x5
@@ -429,8 +430,9 @@ configuration write, counter clear and table access completes only while the cor
 disabled, the pixel path is idle and BIST is not active. Otherwise it ends with
 ``apb_pslverr`` and has no effect. The exact rules are in the interface specification.
 
-The pulse tables are undefined after any assertion of ``rst_n``, because an asynchronous
-reset in mid-traffic can disturb the SRAM's enables inside their setup window. Software must
+The pulse tables, line buffers and tag buffer are undefined after any assertion of
+``rst_n``, because an asynchronous reset in mid-traffic can disturb the SRAM's enables
+inside their setup window. Software must
 reload all four tables after a core reset before it sets ``enable``.
 
 Resets
