@@ -23,7 +23,11 @@ byte-identical to release 1.3's. Release 1.4 plans the derivative's clock tree f
 (`runs/clock-trunk.rst`): register insertion 1.63 ns at the slow corner instead of 2.59 ns,
 214 hold delay cells instead of 640, 19.25 mW on the workload instead of 19.82 mW. The
 figures below come from that run (`runs/release-1.4.rst`), and `runs/signoff.csv` was
-recorded by it. Releases 1.3 (commit 899ae0c), 1.2 (commit 5235b12), 1.1 (commit 0da79f9)
+recorded by it. Sign-off now holds static IR drop at the block's 1% share: a clean checkout
+of commit e2b269a (its RTL, constraints and flow differ from release 1.4 by one comment line) gave the same four SIGNOFF PASS
+verdicts and release passes at that bar, wrote `runs/signoff.csv` and `doc/port_timing.rst`
+unchanged, and measured the IR drops in the table (`runs/ir-drop-share.rst`). Releases 1.3
+(commit 899ae0c), 1.2 (commit 5235b12), 1.1 (commit 0da79f9)
 and 1.0 (commit e701f4f) are described in `runs/release-1.3.rst`, `runs/release-1.2.rst`,
 `runs/release-1.1.rst` and `runs/release-1.0.rst`.
 
@@ -168,7 +172,7 @@ Open and known weaknesses:
   over nets of up to 1.0 mm. As leaf nets they route with the signals, mostly on Metal2,
   not on the trunk's layers. The lead of 1.09 ns at slow still covers the SRAM inputs' hold.
 - **Derivative: IR drop** rose from 0.52 to 1.31 mV (0.109% of the supply) with the new
-  tree, within the 1% share of the block. The worst point is on `VSS` at the east branch
+  tree, within the block's 1% share that sign-off holds. The worst point is on `VSS` at the east branch
   buffer (`clock_branch_1`, a buf_16 that switches 0.2 pF of branch wire every cycle).
 - **Derivative: no downsizing of logic.** Power recovery by `repair_timing -recover_power` at
   global route saved 0.03 mW and broke the pulse tables' input slew at sign-off, so it is
