@@ -24,12 +24,12 @@ byte-identical to release 1.3's. Release 1.4 plans the derivative's clock tree f
 214 hold delay cells instead of 640, 19.25 mW on the workload instead of 19.82 mW. The
 figures below come from that run (`runs/release-1.4.rst`), and `runs/signoff.csv` was
 recorded by it. Sign-off now holds static IR drop at the block's 1% share: a clean checkout
-of commit e2b269a (its RTL, constraints and flow differ from release 1.4 by one comment line) gave the same four SIGNOFF PASS
-verdicts and release passes at that bar, wrote `runs/signoff.csv` and `doc/port_timing.rst`
-unchanged, and measured the IR drops in the table (`runs/ir-drop-share.rst`). Releases 1.3
-(commit 899ae0c), 1.2 (commit 5235b12), 1.1 (commit 0da79f9)
-and 1.0 (commit e701f4f) are described in `runs/release-1.3.rst`, `runs/release-1.2.rst`,
-`runs/release-1.1.rst` and `runs/release-1.0.rst`.
+of commit e2b269a (its RTL, constraints and flow differ from release 1.4 by one comment
+line) gave the same four SIGNOFF PASS verdicts and release passes at that bar, wrote
+`runs/signoff.csv` and `doc/port_timing.rst` unchanged, and measured the IR drops in the
+table (`runs/ir-drop-share.rst`). Releases 1.3 (commit 899ae0c), 1.2 (commit 5235b12), 1.1
+(commit 0da79f9) and 1.0 (commit e701f4f) are described in `runs/release-1.3.rst`,
+`runs/release-1.2.rst`, `runs/release-1.1.rst` and `runs/release-1.0.rst`.
 
 ## Targets and results
 
