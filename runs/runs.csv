@@ -47,3 +47,4 @@ release-1.4,8a726ea,sign-off,0.836,0.000,0.071,0,0,446012,"make signoff from a c
 ci-fresh-clone-1.4-records,e971450,placement,,,,,,,".ci/run in a fresh clone with empty HOME, alone on the machine: exit 0 in 937 s"
 ci-fresh-clone-docs,4560215,placement,,,,,,,".ci/run in a fresh clone with empty HOME beside the IR-share sign-off run: exit 0 in 1121 s"
 ir-drop-share,e2b269a,sign-off,0.836,0.000,0.071,0,0,446012,"make signoff from a clean clone with --record, IR drop judged at 1% (79 min): base PASS (29), 120 MHz PASS (31), 130 MHz PASS (31), derivative PASS (30); --release PASS on all four (30, 32, 32, 31) in 16 min; worst IR drop 0.081% / 0.084% / 0.090% / 0.109%; signoff.csv and port_timing.rst rewritten identical"
+ci-fresh-clone-ir-share,2d76b5f,placement,,,,,,,".ci/run in a fresh clone with empty HOME, alone on the machine: exit 0 in 857 s"
