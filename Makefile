@@ -133,7 +133,7 @@ route: $(FLOW_OUT)/5_4_route.odb
 final: $(FLOW_OUT)/$(FINAL_STAGE).odb
 gds: $(FLOW_OUT)/$(FINAL_STAGE).gds
 
-$(FLOW_OUT)/5_3_global_route.odb: $(call stamp,$(FLOW_OUT)/5_cts.odb flow/global_route.tcl) $(FLOW_COMMON)
+$(FLOW_OUT)/5_3_global_route.odb: $(call stamp,$(FLOW_OUT)/5_cts.odb flow/global_route.tcl flow/macro_diodes.tcl) $(FLOW_COMMON)
 	$(OPENROAD) flow/global_route.tcl > $(LOGS)/5_3_global_route.log 2>&1 || (tail -20 $(LOGS)/5_3_global_route.log; exit 1)
 	@grep -A9 "GRT-0096" $(LOGS)/5_3_global_route.log | tail -8
 
@@ -158,7 +158,7 @@ $(HOLD_SPEF) &: $(call stamp,$(FLOW_OUT)/6_final.odb)
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D stage=6_final -j $(FLOW_THREADS) --out $(HOLD_EXTRACT)
 	@test -f $@
 
-$(FLOW_OUT)/6_hold.odb: $(call stamp,$(FLOW_OUT)/6_final.odb eco/round1.tcl views/parasitics.tcl $(HOLD_SPEF)) $(FLOW_COMMON)
+$(FLOW_OUT)/6_hold.odb: $(call stamp,$(FLOW_OUT)/6_final.odb eco/round1.tcl flow/macro_diodes.tcl views/parasitics.tcl $(HOLD_SPEF)) $(FLOW_COMMON)
 	ECO_START=$(FLOW_OUT)/6_final.odb ECO_PARASITICS=$(HOLD_EXTRACT)/parasitics ECO_ROUND=6_hold ECO_PERIOD=$(CLK_PERIOD) \
 	    ECO_MACROS="$(MACROS)" FLOW_THREADS=$(ECO_THREADS) \
 	    $(OPENROAD) eco/round1.tcl > $(LOGS)/6_hold.log 2>&1 || (tail -20 $(LOGS)/6_hold.log; exit 1)
@@ -307,7 +307,7 @@ sp-signoff-run: views-single_port
 	signoff run signoff/edge_smoother_single_port.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff-sp
 
 # Own checks on an ECO round, with the base's scan chain report
-eco_checks = $(MAKE) -k check-scan check-xprop check-port-skew check-tm2 current-density \
+eco_checks = $(MAKE) -k check-scan check-xprop check-port-skew check-tm2 current-density check-antenna \
 	    FLOW_OUT=$(ECO_OUT) CHECKS_OUT=build/$(1) IR_FOLDER=build/$(2)/ir SCAN_CHAINS=$(FLOW_OUT)/reports/scan_chains.txt \
 	    SCAN_STAGES=$(3) XPROP_DESIGNS=$(3) SKEW_STAGE=$(3) TM2_GDS=$(ECO_OUT)/$(3).gds
 

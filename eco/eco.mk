@@ -31,7 +31,7 @@ $(SIGNOFF_SPEF):
 	@echo "FAIL missing $@, written by the base's sign-off run (signoff run signoff/edge_smoother.toml --out build/signoff-full)"; exit 1
 
 # Round 1 starts from the base's routed database and sign-off's parasitics of it
-$(ECO_OUT)/round1.odb: $(ECO_BASE).odb $(SIGNOFF_SPEF) eco/round1.tcl views/parasitics.tcl
+$(ECO_OUT)/round1.odb: $(ECO_BASE).odb $(SIGNOFF_SPEF) eco/round1.tcl flow/macro_diodes.tcl views/parasitics.tcl
 	@mkdir -p $(ECO_OUT)/logs
 	ECO_START=$(ECO_BASE).odb ECO_PARASITICS=$(SIGNOFF_PARASITICS) ECO_ROUND=round1 ECO_PERIOD=$(ECO_PERIOD) \
 	    FLOW_OUT=$(ECO_OUT) FLOW_THREADS=$(ECO_THREADS) \
@@ -74,7 +74,7 @@ ECO_SIGNOFF_SPEF       := $(addprefix $(ECO_SIGNOFF_PARASITICS)/,slow_1p08V_125C
 $(ECO_SIGNOFF_SPEF):
 	@echo "FAIL missing $@, written by the 120 MHz sign-off run (make eco-signoff)"; exit 1
 
-$(ECO_OUT)/round2.odb: $(ECO_OUT)/round1.odb $(ECO_SIGNOFF_SPEF) eco/round2.tcl eco/spef_without.py views/parasitics.tcl $(ECO130_SDC) constraints/crossings_130.sdc
+$(ECO_OUT)/round2.odb: $(ECO_OUT)/round1.odb $(ECO_SIGNOFF_SPEF) eco/round2.tcl flow/macro_diodes.tcl eco/spef_without.py views/parasitics.tcl $(ECO130_SDC) constraints/crossings_130.sdc
 	@mkdir -p $(ECO_OUT)/logs
 	ECO_START=$(ECO_OUT)/round1.odb ECO_PARASITICS=$(ECO_SIGNOFF_PARASITICS) ECO_ROUND=round2 ECO_PERIOD=$(ECO130_PERIOD) \
 	    ECO_SDC_EXTRA="$(ECO130_SDC)" FLOW_OUT=$(ECO_OUT) FLOW_THREADS=$(ECO_THREADS) \

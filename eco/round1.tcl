@@ -123,6 +123,10 @@ if {$hold_slack < $hold_target} {
     repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
 }
 
+# Diodes for SRAM inputs and SRAM-driven gates that the repair put on new nets
+source flow/macro_diodes.tcl
+set macro_diodes_added [macro_diodes]
+
 # Legalize the new and resized cells alone
 set touched {}
 foreach inst [$block getInsts] {
@@ -143,6 +147,7 @@ foreach inst [$block getInsts] {
     }
 }
 check_placement
+macro_diodes_report $macro_diodes_added $reports/${round}_macro_diodes.txt
 
 # Nets of the changed cells lose their wires and are routed again
 set rerouted [dict create]

@@ -266,6 +266,10 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "repair"} {
     exit
 }
 
+# Diodes for SRAM inputs and SRAM-driven gates that the repair put on new nets
+source flow/macro_diodes.tcl
+set macro_diodes_added [macro_diodes]
+
 # Legalize the new and resized cells alone
 set touched {}
 foreach inst [$block getInsts] {
@@ -286,6 +290,7 @@ foreach inst [$block getInsts] {
     }
 }
 check_placement
+macro_diodes_report $macro_diodes_added $reports/${round}_macro_diodes.txt
 
 # Nets whose pins changed, or whose cells changed or moved, lose their wires and are routed again
 set rerouted [dict create]

@@ -36,6 +36,13 @@ repair_timing -setup -setup_margin 0.05 -max_passes 10
 # some of them by 60 ps, so hold is repaired with 0.1 ns to spare.
 repair_timing -hold -hold_margin 0.1
 detailed_placement
+
+# A diode beside each SRAM input and each gate that an SRAM drives, once the repairs have
+# settled the nets (flow/macro_diodes.tcl gives the reason)
+source $::env(FLOW_DIR)/macro_diodes.tcl
+set macro_diodes_added [macro_diodes]
+macro_diodes_legalize $macro_diodes_added
+macro_diodes_report $macro_diodes_added $out/reports/5_3_macro_diodes.txt
 global_route -end_incremental -congestion_report_file $out/reports/5_3_congestion_incremental.rpt
 global_connect
 

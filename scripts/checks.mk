@@ -12,15 +12,17 @@ XPROP_DESIGNS ?= rtl synth $(FINAL_STAGE)
 SKEW_STAGE    ?= $(FINAL_STAGE)
 SKEW_CORNERS  ?= slow typ fast
 TM2_GDS       ?= $(FLOW_OUT)/$(FINAL_STAGE).gds
+ANTENNA_GDS   ?= $(TM2_GDS)
+ANTENNA_THREADS ?= 4
 SCAN_CHAINS   ?= $(FLOW_OUT)/reports/scan_chains.txt
 SCAN_CHAINS_CTS ?= $(SCAN_CHAINS)
 IR_FOLDER     ?= build/signoff-full/ir
 
 # No check depends on a flow target, so that a check never starts the flow. Each reads the
 # flow's files as they stand and fails on a missing one.
-.PHONY: own-checks check-scan check-xprop check-port-skew check-tm2 current-density
+.PHONY: own-checks check-scan check-xprop check-port-skew check-tm2 current-density check-antenna
 
-own-checks: check-scan check-xprop check-port-skew check-tm2 current-density
+own-checks: check-scan check-xprop check-port-skew check-tm2 current-density check-antenna
 
 # Gate netlist of a flow database, written into a check's own folder
 define write_netlist
@@ -64,6 +66,11 @@ check-port-skew-%:
 # TopMetal2 wide-line spacing
 check-tm2:
 	$(PYTHON_EXE) scripts/check_tm2.py --gds $(TM2_GDS) --markers $(CHECKS_OUT)/tm2_markers.txt
+
+# Antenna ratios in the layout stream, SRAM wiring and gates included, by a strict copy of the
+# kit's antenna deck that counts a driver or diode only from the metal that joins it
+check-antenna:
+	$(PYTHON) scripts/check_antenna.py --gds $(ANTENNA_GDS) --out $(CHECKS_OUT)/antenna --threads $(ANTENNA_THREADS)
 
 # Supply current density on sign-off's IR run, a measurement against the kit's limits
 current-density:
