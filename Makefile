@@ -266,7 +266,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_THREADS) --out $(FUNCTION_OUT)
 
-ci: model-test schedule-check signoff-function grad-planes ci-flow sp-signoff-function sp-ci-flow
+ci: model-test schedule-check antenna-selftest signoff-function grad-planes ci-flow sp-signoff-function sp-ci-flow
 
 # Access schedule of the derivative's single-port buffers, every input sequence up to 12 edges
 schedule-check:

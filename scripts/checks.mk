@@ -20,7 +20,7 @@ IR_FOLDER     ?= build/signoff-full/ir
 
 # No check depends on a flow target, so that a check never starts the flow. Each reads the
 # flow's files as they stand and fails on a missing one.
-.PHONY: own-checks check-scan check-xprop check-port-skew check-tm2 current-density check-antenna
+.PHONY: own-checks check-scan check-xprop check-port-skew check-tm2 current-density check-antenna antenna-selftest
 
 own-checks: check-scan check-xprop check-port-skew check-tm2 current-density check-antenna
 
@@ -71,6 +71,11 @@ check-tm2:
 # kit's antenna deck that counts a driver or diode only from the metal that joins it
 check-antenna:
 	$(PYTHON) scripts/check_antenna.py --gds $(ANTENNA_GDS) --out $(CHECKS_OUT)/antenna --threads $(ANTENNA_THREADS)
+
+# The antenna check on three small layouts: a bare gate, a diode that only Metal3 joins, and a
+# diode joined on Metal1; the first two must fail on Metal2, the last must pass
+antenna-selftest:
+	$(PYTHON_EXE) scripts/antenna_selftest.py --out build/antenna-selftest
 
 # Supply current density on sign-off's IR run, a measurement against the kit's limits
 current-density:
