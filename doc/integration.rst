@@ -199,7 +199,7 @@ What the block requires of the top
    * - supply feed
      - TopMetal2 straps of each net at most 200 um apart, crossing every block strap of that net
    * - antennas
-     - each signal pin of the abstract carries ANTENNAGATEAREA (inputs) or ANTENNADIFFAREA (outputs) from the cells it reaches inside the block. The 13 inputs that no cell reads have a gate area of 0.
+     - each signal pin of the abstract carries ANTENNAGATEAREA (inputs) or ANTENNADIFFAREA (outputs) from the cells it reaches inside the block. The 13 inputs that no cell reads have a gate area of 0. Inside the block, every SRAM input driven by logic and every gate driven by an SRAM has an antenna diode beside it, and the GDS of each revision passes a strict copy of the kit's antenna deck that counts a driver or diode only from the metal that joins it (specification, floorplan). The top's own nets into the block's pins are the top's to check.
    * - clocks
      - ``clk`` and ``pclk`` from separate, asynchronous sources, with a shield or a free track beside each pin
    * - test

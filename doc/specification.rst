@@ -661,6 +661,18 @@ TopMetal2 belongs to the chip top and is never used. The Metal5 straps cross the
 vertical Metal4 supply pins (``VDD``, ``VDDARRAY``, ``VSS``). No decap cells are used,
 because they break the kit's M1.b rule; fill cells only.
 
+The technology LEF limits the cumulative metal area over gate area of a net to 200. An SRAM
+input's own wire inside the macro takes up to 82.4 of that (the macros' ANTENNAMAXAREACAR), and
+a driver inside an SRAM joins the block's wiring only at its pin, where OpenROAD's antenna
+check sees neither. So every SRAM input that logic or the clock tree drives, and every
+standard-cell input that an SRAM output drives, has an ``sg13g2_antennanp`` of its own at the
+nearest free site, beyond the 20 um halo for the SRAM pins (``flow/macro_diodes.tcl``, after
+the repairs at global route, and again in each ECO round for pins on new nets). An SRAM input
+held by a tie cell has that cell within 100 um as its driver and no diode. The router adds
+diodes where its own check finds a net over the ratio. The layout stream of every level and
+revision passes a strict copy of the kit's antenna deck, which counts a driver or diode only
+from the metal that joins it and reads the SRAMs' own wiring (``make check-antenna``).
+
 The figure below is drawn by ``make placement-picture`` from the routed base database
 (``6_final.odb``). Every standard cell is coloured by the top-level instance that holds it.
 The clock tree, the repair buffers and the antenna diodes belong to no unit and are grey,

@@ -290,7 +290,7 @@ foreach inst [$block getInsts] {
     }
 }
 check_placement
-macro_diodes_report $macro_diodes_added $reports/${round}_macro_diodes.txt
+macro_diodes_report $reports/${round}_macro_diodes.txt
 
 # Nets whose pins changed, or whose cells changed or moved, lose their wires and are routed again
 set rerouted [dict create]

@@ -15,6 +15,11 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# A diode beside each SRAM input and each gate that an SRAM drives (flow/macro_diodes.tcl gives
+# the reason), ahead of routing and the repairs, which then see the diodes' load
+source $::env(FLOW_DIR)/macro_diodes.tcl
+macro_diodes_legalize [macro_diodes]
+
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/5_3_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -22,13 +27,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+global_route -start_incremental
+
 # Repair with the routed parasitics, then route again where cells changed
 # Nets are split every 300 um, because a longer run on one layer into a single flop input can break
 # the antenna ratio after detailed routing, where a diode beside the pin is joined only on a higher
 # layer. 200 um cost 0.6 ns on the sr_valid fan-out. Slew and capacitance get margins, since sign-off
 # reads the extraction with 12% more capacitance, the diodes add their own, and the SRAM inputs
 # allow only 0.6 ns of slew.
-global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 300
 repair_timing -setup -setup_margin 0.05 -max_passes 10
 
@@ -37,12 +43,14 @@ repair_timing -setup -setup_margin 0.05 -max_passes 10
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 
-# A diode beside each SRAM input and each gate that an SRAM drives, once the repairs have
-# settled the nets (flow/macro_diodes.tcl gives the reason)
-source $::env(FLOW_DIR)/macro_diodes.tcl
-set macro_diodes_added [macro_diodes]
-macro_diodes_legalize $macro_diodes_added
-macro_diodes_report $macro_diodes_added $out/reports/5_3_macro_diodes.txt
+# Diodes for the SRAM inputs and gates that the repairs put on new nets. Their load can take a
+# repaired net's slew over the SRAM inputs' limit, so the design is repaired once more, and the
+# nets that this repair splits get their diodes too.
+macro_diodes_legalize [macro_diodes]
+repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 300
+detailed_placement
+macro_diodes_legalize [macro_diodes]
+macro_diodes_report $out/reports/5_3_macro_diodes.txt
 global_route -end_incremental -congestion_report_file $out/reports/5_3_congestion_incremental.rpt
 global_connect
 

@@ -61,6 +61,24 @@ proc macro_diode_targets {block} {
     return $targets
 }
 
+# An SRAM input held by a tie cell, which must stand within macro_tie_reach of the pin
+proc macro_diode_tied {term dbu} {
+    set drivers {}
+    foreach other [[$term getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            lappend drivers $other
+        }
+    }
+    if {[llength $drivers] != 1 || ![string match "sg13g2_tie*" [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+        return 0
+    }
+    set reach [macro_diode_distance [$term getBBox] [[lindex $drivers 0] getBBox] $dbu]
+    if {$reach > $::macro_tie_reach} {
+        error "macro_diodes: tie cell of [[$term getInst] getName]/[[$term getMTerm] getName] stands $reach um from the pin"
+    }
+    return 1
+}
+
 proc macro_diodes {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -80,22 +98,11 @@ proc macro_diodes {} {
     set tied 0
     set by_net [dict create]
     foreach term [macro_diode_targets $block] {
-        set net [$term getNet]
-        set drivers {}
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                lappend drivers $other
-            }
-        }
-        if {[llength $drivers] == 1 && [string match "sg13g2_tie*" [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
-            set reach [macro_diode_distance [$term getBBox] [[lindex $drivers 0] getBBox] $dbu]
-            if {$reach > $::macro_tie_reach} {
-                error "macro_diodes: tie cell of [[$term getInst] getName]/[[$term getMTerm] getName] stands $reach um from the pin"
-            }
+        if {[macro_diode_tied $term $dbu]} {
             incr tied
             continue
         }
-        dict lappend by_net [$net getName] $term
+        dict lappend by_net [[$term getNet] getName] $term
     }
 
     # Diodes already on a net serve its targets, nearest pairs first, one target each
@@ -156,6 +163,9 @@ proc macro_diodes {} {
 
 # Legalize the new diodes with every other cell held where it stands
 proc macro_diodes_legalize {added} {
+    if {[llength $added] == 0} {
+        return
+    }
     set block [ord::get_db_block]
     set new [dict create]
     foreach inst $added {
@@ -174,34 +184,51 @@ proc macro_diodes_legalize {added} {
     }
 }
 
-# Distance of each new diode to the nearest target pin of its net, after legalization. The
+# Distance from each target pin to the nearest diode of its net, after legalization. The
 # 20 um halo keeps rows away from the SRAMs, so a diode at an SRAM pin stands 20 um or more
-# from it; one beyond macro_diode_radius stops the stage.
-proc macro_diodes_report {added report} {
+# from it; a target without a diode within macro_diode_radius stops the stage. Diodes of this
+# script that serve no target, because a repair moved their pin to another net, stay where
+# they are as a load of their net and are counted.
+proc macro_diodes_report {report} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set targets [dict create]
-    foreach term [macro_diode_targets $block] {
-        dict lappend targets [[$term getNet] getName] [$term getBBox]
-    }
     set channel [open $report w]
-    puts $channel "# diode net distance_um (to the nearest SRAM input or SRAM-driven gate of its net)"
+    puts $channel "# target net distance_um (from the SRAM input or SRAM-driven gate to the nearest diode of its net)"
     set worst 0.0
-    foreach inst $added {
-        set term [$inst findITerm A]
+    set count 0
+    set serving [dict create]
+    foreach term [macro_diode_targets $block] {
+        if {[macro_diode_tied $term $dbu]} {
+            continue
+        }
         set net [$term getNet]
         set best 1e9
-        if {[dict exists $targets [$net getName]]} {
-            foreach box [dict get $targets [$net getName]] {
-                set best [expr {min($best, [macro_diode_distance $box [$term getBBox] $dbu])}]
+        set nearest ""
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] getName] eq $::macro_diode_master} {
+                set distance [macro_diode_distance [$term getBBox] [$other getBBox] $dbu]
+                if {$distance < $best} {
+                    set best $distance
+                    set nearest [[$other getInst] getName]
+                }
             }
         }
+        dict set serving $nearest 1
         set worst [expr {max($worst, $best)}]
-        puts $channel [format "%s %s %.2f" [$inst getName] [$net getName] $best]
+        incr count
+        puts $channel [format "%s/%s %s %.2f" [[$term getInst] getName] [[$term getMTerm] getName] [$net getName] $best]
     }
+    set idle 0
+    foreach inst [$block getInsts] {
+        if {[string match macro_diode_* [$inst getName]] && ![dict exists $serving [$inst getName]]} {
+            incr idle
+        }
+    }
+    puts $channel "# $idle diodes of flow/macro_diodes.tcl nearest to no target"
     close $channel
-    puts [format "macro_diodes: %d diodes placed, farthest %.2f um from its pin" [llength $added] $worst]
+    puts [format "macro_diodes: %d targets, nearest diode at most %.2f um away; %d diodes nearest to no target" \
+        $count $worst $idle]
     if {$worst > $::macro_diode_radius} {
-        error "macro_diodes: a diode stands $worst um from its pin, beyond $::macro_diode_radius um"
+        error "macro_diodes: a target's nearest diode stands $worst um away, beyond $::macro_diode_radius um"
     }
 }

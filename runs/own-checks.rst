@@ -149,6 +149,55 @@ A missing database, GDS, chain report, layer name or design file fails with a
 ``FAIL`` line that names it, and so does a compile error, a crash, a time-out, an
 unparsed chain report line or a missing summary line.
 
+Antenna ratios in the layout stream
+-----------------------------------
+
+``make check-antenna`` (``scripts/check_antenna.py``) runs on the GDS of each level and
+revision: ``6_final.gds`` of the base, ``round1.gds`` and ``round2.gds`` of the ECO
+revisions, ``6_hold.gds`` of the derivative. It writes a copy of the kit's antenna deck into
+its own build folder at run time, with three changes that it applies by exact text and
+refuses to write if any one does not apply once: no net counts as protected as a whole;
+each layer's ratio in the cumulative sums is taken with the connectivity up to that layer,
+and counts as zero where a diffusion of more than 0.16 um2 (a driver or a diode) is joined
+by then; the deck's folder points at the kit, for its rule values. A driver or diode thus
+counts only from the metal that joins it, and the gates and wiring inside the SRAMs are read
+from the stream. The limits are the kit's (cumulative metal 200). The check fails on any
+marker, on a KLayout run that fails or ends without its report, on a report that lacks one
+of the 31 rules, and after two hours.
+
+First runs, on the GDS files of commit 88c1cc9 rebuilt byte-identical to the released ones
+(``6_final.odb`` SHA-256 prefix 94caf64dacedbc3c, ``6_hold.odb`` e955aad9b453c25a), on 2
+threads::
+
+    base 6_final.gds:      FAIL 36 markers, Ant.b_Metal2 to Ant.b_TopMetal2 on 6 gate shapes,
+                           4 at x = 2010.9 um (inside pulse table PT1) and 2 at x = 1728.7 um
+                           (inside PT0), y = 928.6 to 935.5 um, 335 s
+    derivative 6_hold.gds: FAIL 8 markers, Ant.b_Metal4 to Ant.b_TopMetal2 on 2 gate shapes
+                           at x = 1219.6 um, y = 88.2 to 90.8 um (inside line buffer 2), 306 s
+
+The report gives gate shapes, not net names. The base's lie at the same offset from the
+macro origin in PT0 and PT1 (100.5 um in x), 40 to 46 um above the pulse tables' south pin
+edge.
+
+``make antenna-selftest`` (``scripts/antenna_selftest.py``, in CI) draws three small
+layouts, each a gate of 0.2 um2 whose poly reaches a Metal2 plate of 100 um2 (ratio 500):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - strict check
+     - kit's deck, for comparison (run once by hand)
+   * - no diffusion on the net
+     - FAIL, Ant.b_Metal2 to Ant.b_TopMetal2
+     - Ant.b_Metal2 to Ant.b_TopMetal2
+   * - a 1 um2 diffusion joined only through Via2 and Metal3
+     - FAIL, Ant.b_Metal2
+     - no marker
+   * - the same diffusion joined on Metal1
+     - pass
+     - (not run)
+
 Not run
 -------
 
