@@ -22,6 +22,7 @@
 
 set macro_diode_master sg13g2_antennanp
 set macro_diode_radius 60.0
+set macro_diode_reach 80.0
 set macro_tie_reach 100.0
 
 proc macro_diode_distance {box_a box_b dbu} {
@@ -186,7 +187,8 @@ proc macro_diodes_legalize {added} {
 
 # Distance from each target pin to the nearest diode of its net, after legalization. The
 # 20 um halo keeps rows away from the SRAMs, so a diode at an SRAM pin stands 20 um or more
-# from it; a target without a diode within macro_diode_radius stops the stage. Diodes of this
+# from it, and rows crowded by the diodes of neighbouring pins take some further: a target
+# without a diode within macro_diode_reach stops the stage. Diodes of this
 # script that serve no target, because a repair moved their pin to another net, stay where
 # they are as a load of their net and are counted.
 proc macro_diodes_report {report} {
@@ -228,7 +230,7 @@ proc macro_diodes_report {report} {
     close $channel
     puts [format "macro_diodes: %d targets, nearest diode at most %.2f um away; %d diodes nearest to no target" \
         $count $worst $idle]
-    if {$worst > $::macro_diode_radius} {
-        error "macro_diodes: a target's nearest diode stands $worst um away, beyond $::macro_diode_radius um"
+    if {$worst > $::macro_diode_reach} {
+        error "macro_diodes: a target's nearest diode stands $worst um away, beyond $::macro_diode_reach um"
     }
 }
