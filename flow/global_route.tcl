@@ -50,6 +50,15 @@ macro_diodes_legalize [macro_diodes]
 repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 300
 detailed_placement
 macro_diodes_legalize [macro_diodes]
+
+# That repair can chain buffers on the wide BIST nets of the derivative's line buffers, so
+# timing is repaired again where it left a setup violation
+if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 0.1 -max_passes 10
+    repair_timing -hold -hold_margin 0.1
+    detailed_placement
+    macro_diodes_legalize [macro_diodes]
+}
 macro_diodes_report $out/reports/5_3_macro_diodes.txt
 global_route -end_incremental -congestion_report_file $out/reports/5_3_congestion_incremental.rpt
 global_connect
