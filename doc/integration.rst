@@ -28,10 +28,11 @@ of the fast corner takes the slow clock-to-output.
      - between the revisions
    * - layout
      - ``edge_smoother.gds``
-     - differs by each ECO round's cells and wires
+     - the 120 MHz revision has the base's cells and wires, since round 1 changed nothing.
+       The 130 MHz layout differs by round 2's cells and wires.
    * - routed database
      - ``edge_smoother.odb``
-     - differs by each ECO round's cells and wires
+     - identical for base and 120 MHz. The 130 MHz database differs by round 2's cells and wires.
    * - abstract
      - ``edge_smoother.lef``
      - identical for base and 120 MHz, and equal to the committed ``views/edge_smoother.lef``.
@@ -42,11 +43,10 @@ of the fast corner takes the slow clock-to-output.
      - identical for all three, and equal to the committed ``views/edge_smoother.pins``
    * - netlist
      - ``edge_smoother.v``
-     - differs by each ECO round's cells
+     - identical for base and 120 MHz. The 130 MHz netlist differs by round 2's cells.
    * - timing models
      - ``edge_smoother_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - base and 120 MHz differ by at most 0.11 ps, on some ``sr_``, ``vm_`` and
-       ``bist_rdata`` arcs. The 130 MHz models differ from the 120 MHz ones only in the arcs
+     - identical for base and 120 MHz. The 130 MHz models differ from them only in the arcs
        of the ``sr_`` inputs.
    * - parasitics
      - ``edge_smoother_slow.spef``, ``_typ.spef``, ``_fast.spef``
@@ -68,10 +68,10 @@ apply to their arcs. The SPEF is the kit's nominal extraction with the capacitan
 1.12 at slow and 0.88 at fast. The constraints are resolved against the built tree (port
 budgets count from the registers' mean clock arrival), and scan is held off in ``func``.
 
-The 120 MHz revision is the base with one hold buffer added (``hold8920``, on the write data
-of line buffer 0) and its two nets routed again. Sign-off's ``frozen`` check counts five
-nets rerouted, because three clock nets next to the buffer lost the TAPER marks of their pin
-ends while keeping their shapes. No cell was resized or moved.
+The 120 MHz revision is the base unchanged. At 8.333 ns the routed base meets setup
+(0.127 ns at the slow corner) and the rounds' 30 ps hold target (42 ps at the fast corner),
+so round 1 writes it back as it read it. Sign-off's ``frozen`` check refuses a round whose
+layout is its start, so the 120 MHz sign-off stands open on that check alone (README).
 
 The 130 MHz revision is a second ECO round on the first. Timed at 7.692 ns, the first
 round failed setup at 25 endpoints of the strip input at the slow
@@ -79,10 +79,13 @@ corner, the worst from ``sr_valid`` to the read address. The round removes the 3
 gates (``sg13g2_dlygate4sd3_1``) that the base's hold repair had put at the pins of
 ``sr_valid`` and ``sr_data[35:0]``, sizes the 12 long trunk repeaters of ``sr_valid``,
 ``sr_sol`` and ``sr_sos`` to ``sg13g2_buf_8`` (the input buffers ``input4887`` and
-``input4888`` among them) and resizes one more repeater (``wire8608``) in setup repair. It
-then puts 8 delay gates back where hold needs them: at the pins of ``sr_data[0]``, ``[1]``,
-``[4]`` and ``[5]``, and behind the input buffers of ``sr_data[2]``, ``[3]``, ``[6]`` and
-``[8]``. Against the base, 59 standard cells changed over both rounds (0.25% of 23,216).
+``input4888`` among them) and resizes one more repeater (``wire8629``) in setup repair. It
+then puts 12 delay gates back where hold needs them: at the pins of ``sr_data[0]``, ``[1]``,
+``[5]`` and ``[9]``, behind the input buffers of ``sr_data[2]``, ``[3]``, ``[4]``, ``[6]``,
+``[8]`` and ``[10]``, and after two registers of the window (``window[864]`` and
+``window[871]``), and gives one new SRAM-driven gate its antenna diode. Round 1 changes
+nothing, since the base meets 8.333 ns as routed. Against the base, 63 standard cells
+changed (0.26% of 24,434).
 Cells that neither round changed kept their places, and legalization shifted four of the
 resized repeaters by 1.44 to 4.32 um. Pins, macros, the power grid and the clock tree are
 those of the base.
@@ -98,7 +101,7 @@ gate area. Every other line of the two abstracts is the same.
      - first cell at the pin, 130 MHz
      - base and 120 MHz
      - 130 MHz
-   * - ``sr_valid``, ``sr_data[35:6]``, ``sr_data[3:2]`` (33)
+   * - ``sr_valid``, ``sr_data[35:10]``, ``sr_data[8:6]``, ``sr_data[4:2]`` (33)
      - ``sg13g2_buf_1``
      - 0.1092
      - 0.1807
@@ -106,7 +109,7 @@ gate area. Every other line of the two abstracts is the same.
      - ``sg13g2_buf_8``
      - 0.1807
      - 0.7254
-   * - ``sr_data[5:4]``, ``sr_data[1:0]``
+   * - ``sr_data[9]``, ``sr_data[5]``, ``sr_data[1:0]``
      - ``sg13g2_dlygate4sd3_1`` of round 2
      - 0.1092
      - 0.1092
@@ -462,6 +465,9 @@ derivative), so its ``clk`` insertion is 1.63 ns at the slow corner, shorter tha
 against the derivative's own Liberty models rather than the base's or those of an earlier
 release. The abstract of release 1.4 differs from release 1.3's only in the antenna gate areas
 of 21 input pins, whose first cells changed with the new repair, and the pin order is the same.
+With the SRAM diodes, seven more input pins changed their antenna gate area (``apb_paddr[12]``,
+``apb_pwdata[13]``, ``scan_in[0]``, ``sr_data[21]``, ``[22]``, ``[27]`` and ``[30]``), again by
+the first cell that the repairs put behind them.
 
 In BIST the derivative's line buffers and tag buffer look as in the base (512x32 and
 512x16), so a BIST program for the base runs unchanged. In functional use the buffers differ
@@ -469,9 +475,12 @@ in one respect that the top cannot see at the ports: columns 0 and 1 of a strip'
 take an undefined word as their context, which feeds no output (specification, single-port
 derivative).
 
-The port timing tables below were written by ``make port-timing`` in the release 1.4 run,
-from the views of the three revisions and the derivative. The tables of the three revisions
-are the same as in release 1.1, and the derivative's changed with its clock tree in releases
-1.3 and 1.4.
+The port timing tables below were written by ``scripts/port_timing.py`` (the recipe of
+``make port-timing``) from the views of the layouts with the SRAM diodes: the base and ECO
+revisions of the clean run of commit 0c3518b and the derivative of commit bacce26
+(``runs/antenna-diodes.rst``). The diodes and the repairs around them moved the port figures
+by up to a few tens of ps against release 1.4. The clock arrival tables above are release
+1.4's; with the diodes the base's register arrivals moved by at most 5 ps, and the
+derivative's mean by 4 ps (maximum 1.775 ns at slow, SRAM clock pins 0.549 ns).
 
 .. include:: port_timing.rst

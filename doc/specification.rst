@@ -666,8 +666,9 @@ input's own wire inside the macro takes up to 82.4 of that (the macros' ANTENNAM
 a driver inside an SRAM joins the block's wiring only at its pin, where OpenROAD's antenna
 check sees neither. So every SRAM input that logic or the clock tree drives, and every
 standard-cell input that an SRAM output drives, has an ``sg13g2_antennanp`` of its own at the
-nearest free site, beyond the 20 um halo for the SRAM pins (``flow/macro_diodes.tcl``, after
-the repairs at global route, and again in each ECO round for pins on new nets). An SRAM input
+nearest free site, beyond the 20 um halo for the SRAM pins (``flow/macro_diodes.tcl``, before
+global routing so that the repairs see their load, and again for the pins that a repair
+moves to a new net, at global route and in each ECO round). An SRAM input
 held by a tie cell has that cell within 100 um as its driver and no diode. The router adds
 diodes where its own check finds a net over the ratio. The layout stream of every level and
 revision passes a strict copy of the kit's antenna deck, which counts a driver or diode only

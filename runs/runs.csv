@@ -48,3 +48,10 @@ ci-fresh-clone-1.4-records,e971450,placement,,,,,,,".ci/run in a fresh clone wit
 ci-fresh-clone-docs,4560215,placement,,,,,,,".ci/run in a fresh clone with empty HOME beside the IR-share sign-off run: exit 0 in 1121 s"
 ir-drop-share,e2b269a,sign-off,0.836,0.000,0.071,0,0,446012,"make signoff from a clean clone with --record, IR drop judged at 1% (79 min): base PASS (29), 120 MHz PASS (31), 130 MHz PASS (31), derivative PASS (30); --release PASS on all four (30, 32, 32, 31) in 16 min; worst IR drop 0.081% / 0.084% / 0.090% / 0.109%; signoff.csv and port_timing.rst rewritten identical"
 ci-fresh-clone-ir-share,2d76b5f,placement,,,,,,,".ci/run in a fresh clone with empty HOME, alone on the machine: exit 0 in 857 s"
+antenna-strict-first,88c1cc9,sign-off,,,,,,,"strict copy of the kit's antenna deck (make check-antenna) on GDS rebuilt byte-identical to release 1.4: base 6_final 36 markers (6 gates in PT0 and PT1, Metal2 up), derivative 6_hold 8 markers (2 gates in line buffer 2, Metal4 up): FAIL as expected"
+antenna-diodes-after-repair,d0c5a4e,sign-off,0.379,0.000,0.020,0,0,440143,"make signoff in a fresh clone, diodes placed after the global-route repairs: base PASS (29), strict antenna 0 markers on base and derivative; derivative FAIL electrical (43 SRAM inputs over 0.595 ns slew, A_BIST_BM up to 0.830 ns); stopped during the 120 MHz sign-off"
+antenna-diodes-first-pass,working tree,hold round,0.541,0.000,0.088,0,,,"derivative only, diodes before the repairs plus a second pass, no second repair: sign-off electrical FAIL on 9 SRAM inputs (tag buffer A_BIST_DIN at 0.662 ns), slack PASS"
+antenna-diodes,0c3518b,sign-off,0.490,0.000,0.042,0,0,442933,"make signoff in a fresh clone (110 min): base PASS (29), strict antenna 0 markers on 6_final, round1 and round2; 120 MHz FAIL on frozen only (round 1 changed nothing: start is the final layout); 130 MHz FAIL on rebuilt only (abstract renewed in bacce26); derivative stopped at global route (diode 68.8 um from its pin), rerun at b7236d4: -0.217 ns setup at slow after the hold round (BIST address chains)"
+antenna-diodes-derivative,bacce26,sign-off,0.148,0.000,0.068,0,0,464007,"derivative rebuilt from global route on in the working folder (earlier stages equal release 1.4's): global-route estimate -0.18 ns, hold round starts at 0.148 ns and changes nothing; sign-off FAIL on rebuilt alone (7 abstract antenna gate areas, renewed), --release PASS (31); strict antenna 0 markers; 2,232 macro diodes; 19.284 mW, insertion 1.624 ns, spread 0.327 ns, 207 hold cells, line-buffer read 2.803 ns"
+antenna-diodes-release-runs,809d786,sign-off,,,,,,,"signoff run --release in the clean clone of 0c3518b after the abstract and pending commits: base PASS (30), 130 MHz PASS (32), 120 MHz FAIL on frozen alone (31 of 32; a round that changes nothing)"
+ci-fresh-clone-antenna,bacce26,placement,,,,,,,".ci/run in a fresh clone with empty HOME beside the derivative's runs: exit 0 in 1275 s (9f47cf7: exit 0 in 1723 s)"

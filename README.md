@@ -14,47 +14,49 @@ hold two columns per word.
 
 ![Routed layout](runs/layout_final.png)
 
-**Release 1.4** is commit 8a726ea. Built by `make signoff` from a clean checkout of that
-commit, the 115 MHz base, the 120 MHz ECO revision, the 130 MHz ECO revision and the
-single-port derivative all give **SIGNOFF PASS** from the installed `signoff` command, and
-`signoff run --release` passes on all four. The project's own checks pass on the four
-databases, and the base's and both ECO rounds' databases, DEFs and netlists are
-byte-identical to release 1.3's. Release 1.4 plans the derivative's clock tree from its pin
-(`runs/clock-trunk.rst`): register insertion 1.63 ns at the slow corner instead of 2.59 ns,
-214 hold delay cells instead of 640, 19.25 mW on the workload instead of 19.82 mW. The
-figures below come from that run (`runs/release-1.4.rst`), and `runs/signoff.csv` was
-recorded by it. Sign-off now holds static IR drop at the block's 1% share: a clean checkout
-of commit e2b269a (its RTL, constraints and flow differ from release 1.4 by one comment
-line) gave the same four SIGNOFF PASS verdicts and release passes at that bar, wrote
-`runs/signoff.csv` and `doc/port_timing.rst` unchanged, and measured the IR drops in the
-table (`runs/ir-drop-share.rst`). Releases 1.3 (commit 899ae0c), 1.2 (commit 5235b12), 1.1
-(commit 0da79f9) and 1.0 (commit e701f4f) are described in `runs/release-1.3.rst`,
-`runs/release-1.2.rst`, `runs/release-1.1.rst` and `runs/release-1.0.rst`.
+Every SRAM input that logic or the clock tree drives, and every gate that an SRAM output
+drives, now has an antenna diode beside it (`runs/antenna-diodes.rst`), and the GDS of every
+level passes a strict copy of the kit's antenna deck (`make check-antenna`). A clean build
+by `make signoff` (commit 0c3518b for the base and its ECO revisions; the final flow
+rebuilds the base's global-route database byte for byte and leaves the later stages
+unchanged) gives **SIGNOFF PASS** for the 115 MHz base, and the 130 MHz revision passes
+`signoff run --release` with its renewed abstract. The 120 MHz revision is **SIGNOFF OPEN**:
+the base now meets 8.333 ns as routed, ECO round 1 changes nothing, and sign-off's `frozen`
+check refuses a round whose layout is its start (a 'tool:' row in `signoff/pending`, with
+`make eco-count` standing in). The single-port derivative, rebuilt from global route on at
+commit bacce26 (its earlier stages equal release 1.4's), fails only `rebuilt` in its
+recorded run, for seven antenna gate areas of its abstract that are renewed since, and then
+passes `signoff run --release`. The figures below come from those runs, with release 1.4's
+in brackets where they changed. Release 1.4 (commit 8a726ea, `runs/release-1.4.rst`, all
+four levels signed off, IR drop judged at 1% in `runs/ir-drop-share.rst`) is the last
+release; releases 1.3 (commit 899ae0c), 1.2 (commit 5235b12), 1.1 (commit 0da79f9) and 1.0
+(commit e701f4f) are described in `runs/release-1.3.rst`, `runs/release-1.2.rst`,
+`runs/release-1.1.rst` and `runs/release-1.0.rst`.
 
 ## Targets and results
 
-| target | specification | base, 115 MHz | ECO, 120 MHz | ECO, 130 MHz | single-port derivative, 115 MHz (release 1.3 in brackets) |
+| target | specification | base, 115 MHz | ECO, 120 MHz | ECO, 130 MHz | single-port derivative, 115 MHz |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (29 checks), release PASS (30) | PASS (31 checks), release PASS (32) | PASS (31 checks), release PASS (32) | PASS (30 checks), release PASS (31) |
+| sign-off verdict | SIGNOFF PASS | PASS (29 checks), release PASS (30) | FAIL on `frozen` alone in the recorded run; OPEN (31 passed, `frozen` open) with the pending row; release FAIL on `frozen` (31 of 32 pass) | FAIL on `rebuilt` alone in the recorded run (abstract renewed since); release PASS (32) | FAIL on `rebuilt` alone in the recorded run (abstract renewed since); release PASS (31) |
 | core clock period | 8.695, 8.333, 7.692 ns | 8.695 ns | 8.333 ns | 7.692 ns | 8.695 ns |
-| setup slack, func, slow / typ / fast | >= 0 | 0.439 / 2.109 / 3.047 ns | 0.077 / 1.747 / 2.685 ns | 0.166 / 1.705 / 2.430 ns | 0.836 / 2.402 / 3.248 ns (1.069 / 2.522 / 3.312) |
-| hold slack, worst of func, shift, capture, slow / typ / fast | >= 0 (ECO: 30 ps target) | 0.029 / 0.027 / 0.011 ns | 0.241 / 0.114 / 0.041 ns | 0.241 / 0.114 / 0.041 ns | 0.274 / 0.140 / 0.071 ns (0.112 / 0.088 / 0.049) |
-| shift and capture setup, slow | >= 0 | 6.846 ns | 6.846 ns | 6.538 ns (crossing bound 7.692 ns) | 6.913 ns (6.840) |
+| setup slack, func, slow / typ / fast | >= 0 | 0.490 / 2.139 / 3.057 ns (0.439 / 2.109 / 3.047) | 0.128 / 1.777 / 2.695 ns (0.077 / 1.747 / 2.685) | 0.241 / 1.699 / 2.437 ns (0.166 / 1.705 / 2.430) | 0.148 / 2.396 / 3.238 ns (0.836 / 2.402 / 3.248) |
+| hold slack, worst of func, shift, capture, slow / typ / fast | >= 0 (ECO: 30 ps target) | 0.117 / 0.080 / 0.042 ns (0.029 / 0.027 / 0.011) | 0.117 / 0.080 / 0.042 ns (0.241 / 0.114 / 0.041) | 0.252 / 0.123 / 0.047 ns (0.241 / 0.114 / 0.041) | 0.268 / 0.137 / 0.068 ns (0.274 / 0.140 / 0.071) |
+| shift and capture setup, slow | >= 0 | 6.882 ns | 6.882 ns | 6.574 ns (crossing bound 7.692 ns) | 6.821 ns (6.913) |
 | APB clock | 50 MHz, asynchronous | met (in the func slack above) | met | met | met |
 | throughput in a strip | >= 990 per 1000 cycles | 992 | 992 | 992 | 992 |
 | latency | <= 12 cycles | 10 in every bench run | 10 | 10 | 10 in every bench run |
-| standard cells changed since the base | <= 4% | | 1 hold buffer added (0.00%), 5 nets rerouted | 59 (0.25%): 37 removed, 9 added, 13 resized; 108 nets rerouted | a level of its own |
-| port registers against the mean clock arrival | 300 ps | 0.271 ns (sign-off), 0.192 ns worst (own check, slow) | 0.271 ns | 0.271 ns | 0.176 ns (sign-off, with macros), 0.099 ns worst (own check, slow) (0.288, 0.184) |
-| static IR drop, fed from TopMetal2 every 200 um | 1%, the block's share of 3% per rail (sign-off's bar) | 0.081% (0.97 mV) | 0.084% (1.01 mV) | 0.090% (1.08 mV) | 0.109% (1.31 mV) (0.043%) |
-| worst supply current density | kit's limits | 17.0% of the limit (Metal1), other layers under 1.5% | 17.8% (Metal1) | 19.3% (Metal1) | 13.6% (Metal1) (13.2%) |
-| power on the workload | about 110 mW estimated | 32.5 mW (SRAMs 16.2, clock 9.9) | 33.2 mW | 37.9 mW | at most 22.0 mW, release 1.4 at most 19.82 mW: 19.25 mW (SRAMs 5.83, clock 6.27) (19.82 mW, clock 6.82) |
-| derivative clock tree | release 1.4: insertion at most 1.8 ns, spread at most 0.40 ns, clock power at most 6.82 mW, line-buffer read slack at least 1.0 ns | | | | insertion 1.628 ns, spread 0.283 ns (slow, clock report and sign-off) (2.588, 0.475); 6.27 mW; 8 to 10 levels from the pin (13 to 19); 7 buf_16, 1,045 buf_8, 220 buf_4 (16, 1,062, 187); line-buffer read 3.054 ns (3.052) |
-| derivative hold buffers | at most 500, fast-corner hold at least 15 ps | | | | 214: 100 on port inputs, 8 on scan paths, 3 shared with scan, 103 functional (640, missed in 1.3); hold 71 ps at the fast corner |
-| derivative standard-cell area, routed | | | | | 446,012 um2 (452,392) |
-| outline | at most 2,371,000 um2, fixed at RTL freeze | die 2162.88 x 1096.20 um (2,370,949 um2), 57.5% routed | same | same | at most 1,950,000 um2: die 1951.20 x 990.36 um (1,932,390 um2), 56.9% routed (57.3%) |
+| standard cells changed since the base | <= 4% | | none: round 1 finds nothing to repair (release 1.4: 1 hold buffer) | 63 (0.26%): 37 removed, 13 added, 13 resized; 116 nets rerouted (sign-off) | a level of its own |
+| port registers against the mean clock arrival | 300 ps | 0.270 ns (sign-off), 0.185 ns worst (own check, slow) | 0.270 ns | 0.270 ns | 0.175 ns (sign-off, with macros), 0.140 ns worst (own check, slow) (0.176, 0.099) |
+| static IR drop, fed from TopMetal2 every 200 um | 1%, the block's share of 3% per rail (sign-off's bar) | 0.081% (0.97 mV) | 0.084% (1.01 mV) | 0.090% (1.08 mV) | 0.107% (1.28 mV) (0.109%) |
+| worst supply current density | kit's limits | 17.2% of the limit (Metal1), other layers under 1.5% | 17.9% (Metal1) | 19.4% (Metal1) | 24.0% (Metal1, VSS) (13.6%) |
+| power on the workload | about 110 mW estimated | 32.5 mW (SRAMs 16.2, clock 10.0) | 33.3 mW | 37.9 mW | at most 22.0 mW, release 1.4 at most 19.82 mW: 19.28 mW (SRAMs 5.83, clock 6.29) (19.25 mW, clock 6.27) |
+| derivative clock tree | release 1.4: insertion at most 1.8 ns, spread at most 0.40 ns, clock power at most 6.82 mW, line-buffer read slack at least 1.0 ns | | | | insertion 1.624 ns, spread 0.327 ns (slow, clock report and sign-off) (1.628, 0.283); 6.29 mW; 8 to 10 levels from the pin; 7 buf_16, 1,045 buf_8, 220 buf_4 (unchanged); line-buffer read 2.803 ns (3.054) |
+| derivative hold buffers | at most 500, fast-corner hold at least 15 ps | | | | 207: 96 on port inputs, 7 on scan paths, 3 shared with scan, 101 functional (214); hold 68 ps at the fast corner (71) |
+| derivative standard-cell area, routed | | | | | 464,007 um2 (446,012), 2,232 of the cells diodes |
+| outline | at most 2,371,000 um2, fixed at RTL freeze | die 2162.88 x 1096.20 um (2,370,949 um2), 57.9% routed (57.5%) | same | same | at most 1,950,000 um2: die 1951.20 x 990.36 um (1,932,390 um2), 57.9% routed (56.9%) |
 | south pin field | spread, grouped, clocks clear | x = 1452.96 to 1607.04 um, 0.48 or 0.96 um steps, clocks 2.88 um clear | same | same | x = 1651.20 to 1914.24 um, same groups and clearances |
 | routing | Metal1 to Metal5, no TopMetal2 | 0 overflow, 0 router markers, 0 TopMetal2 shapes | same | same | same |
-| DRC, LVS, antennas | clean, no waiver | 0 markers, clean, clean | 0 markers, clean, clean | 0 markers, clean, clean | 0 markers, clean, clean |
+| DRC, LVS, antennas | clean, no waiver | 0 markers, clean, clean; strict antenna deck 0 markers (36 in release 1.4) | the base's layout: same | 0 markers, clean, clean; strict antenna deck 0 markers | 0 markers, clean, clean; strict antenna deck 0 markers (8 in release 1.4) |
 | logic cells | about 17,000 after trial synthesis (ceiling 34,000) | 16,328 at GRAD_PLANES = 4 | same logic | same logic | 17,377 (ceiling 35,000) |
 | coverage, mutants | 90% lines and branches; mutant bars | 100% lines and branches; 93.3% of mutants caught | same | same | 100% lines and branches; 96.7% of mutants caught with its own bench, 90% by the locked bench alone |
 
@@ -74,8 +76,8 @@ and its power on the workload 41% lower (19.2 against 32.5 mW). Since release 1.
 tree is planned from the pin (`runs/clock-trunk.rst`): a buf_16 trunk to two branches and
 eleven taps on Metal4 and Metal5 with a wide rule, the builder's subtrees below the clock
 gates, an SRAM branch of two levels, and scan chains ordered by clock leaf. The line-buffer
-read has 3.054 ns of slack at 115 MHz (`make sp-macro-paths`, on sign-off's slow-corner
-extraction), the early SRAM branch being 1.09 ns ahead of the registers. The two-port read
+read has 2.803 ns of slack at 115 MHz (`make sp-macro-paths`, on sign-off's slow-corner
+extraction), the early SRAM branch being 1.08 ns ahead of the registers. The two-port read
 is what leaves the base's faster revisions their least margin.
 
 The 130 MHz revision is a second ECO round on the routed 120 MHz round (`runs/eco-130.rst`).
@@ -105,7 +107,9 @@ the specification's floorplan section); releases 1.0 and 1.1. The single-port de
 (`runs/single-port.rst`): its RTL under `rtl/single_port/` with the base's RTL unchanged,
 its own testbench and an exhaustive check of the buffer schedule (`verif/single_port/`),
 its floorplan, layout, sign-off, own checks, hand-off views and integration notes; releases
-1.2, 1.3 and 1.4. Release 1.3's power recovery of the derivative (`runs/power-recovery.rst`):
+1.2, 1.3 and 1.4. Antenna diodes beside every SRAM input driven by logic and every gate driven
+by an SRAM, with a strict copy of the kit's antenna deck run on every GDS and a self-test of
+it in CI (`runs/antenna-diodes.rst`, `runs/own-checks.rst`). Release 1.3's power recovery of the derivative (`runs/power-recovery.rst`):
 the breakdown of release 1.2's power by clock-tree part (`make power-breakdown`), a clock tree
 sized for power with balanced gate domains, hold repaired at global route and by a round on
 sign-off's extraction, the pulse-table outputs buffered at the pin. Release 1.4's planned
@@ -117,19 +121,23 @@ of two levels, the builder only below the clock gates (`flow/cts_single_port.tcl
 chains ordered by clock leaf (`flow/scan_leaf_order.tcl`), hold delay cells by class (`make
 sp-hold-cells`), and the tree picture `runs/single_port_layout_clock_tree.png` beside release
 1.3's `runs/single_port_clock_tree_release_1.3.png` and release 1.2's
-`runs/single_port_clock_tree_release_1.2.png`. Every target of release 1.4 is met:
-insertion 1.628 ns (at most 1.8), spread 0.283 ns (at most 0.40), port registers within
-0.108 ns of the mean, line-buffer read slack 3.054 ns (at least 1.0), 214 hold delay cells
-(at most 500), clock power 6.269 mW (at most 6.82) and total 19.248 mW (at most 19.82). The locked bench
+`runs/single_port_clock_tree_release_1.2.png`. Every target of release 1.4 is met, and
+still met with the SRAM diodes: insertion 1.624 ns (at most 1.8; release 1.4 1.628),
+spread 0.327 ns (at most 0.40; 0.283), port registers within 0.152 ns of the mean (0.108),
+line-buffer read slack 2.803 ns (at least 1.0; 3.054), 207 hold delay cells (at most 500;
+214), clock power 6.289 mW (at most 6.82; 6.269) and total 19.284 mW (at most 19.82; 19.248). The locked bench
 also runs on the RTL at `GRAD_PLANES` 3 and 2 in CI (`make grad-planes`), and passes.
 
 Open and known weaknesses:
 
 - **Size.** The complete function synthesizes to 16,328 logic cells at the largest
   GRAD_PLANES. No logic is added to reach a size.
-- **Hold margin of the base** is 11 ps at the fast corner, on one path into line buffer 0.
-  The ECO revisions repair it, to 69 ps (120 MHz) and 53 ps (130 MHz) in functional mode,
-  and their worst hold is 41 ps (`rst_n` into its synchronizer, in the test modes).
+- **The 120 MHz round is empty.** With the diodes the base holds 42 ps at the fast corner
+  and 0.127 ns of setup at 8.333 ns, so round 1 writes the base back unchanged. Sign-off's
+  `frozen` check refuses a round whose layout is its start ("frozen.start is the final
+  layout itself"), so the 120 MHz level is SIGNOFF OPEN on that check alone, under a 'tool:'
+  row in `signoff/pending`; `make eco-count` stands in (0 cells changed, 0 nets rerouted).
+  Every other check of the level passes. The 120 MHz database and GDS are the base's.
 - **Strip-reader input.** The `sr_` control inputs cross about 1 mm of buffered wire and
   eight gates of control logic within the 3.7 ns input budget, which is what failed at
   130 MHz before the second round. An ECO cannot move the control registers, so a faster
@@ -141,16 +149,22 @@ Open and known weaknesses:
   the script that was released.
 - **Taper marks.** Three clock nets next to round 1's buffer lose the TAPER marks of their
   pin ends in that round. Their shapes are unchanged, and sign-off counts them as rerouted.
-- **A round that changes nothing** writes a database identical to the base, which
-  sign-off's `frozen` check refuses ("frozen.start is the final layout itself"). Both
-  rounds change cells, so the case does not arise in this release.
+- **Diodes that serve no pin.** A repair that splits a net leaves the first pass's diode
+  on the old net, and a later pass gives the pin a new one, so 60 diodes of the base and
+  447 of the derivative are the nearest diode of no SRAM input or SRAM-driven gate. They
+  stay as loads of their nets. The halo keeps every diode 20 um or more from its SRAM pin,
+  and crowded rows take some to 59 um (base) and 69 um (derivative).
+- **Tie-held SRAM inputs** (1,046 in the base, 137 in the derivative) get no diode: their
+  tie cell, within 100 um, is their driver. The strict antenna check passes on them.
+- **The strict antenna check** reports gate shapes, not net names, and takes about six
+  minutes a layout.
 - **Not reachable at the ports:** a configuration write refused because the path is
   still busy after a disable, and the mutant survivors listed in `runs/mutant-survivors.rst`.
 - **Random start in RTL simulation.** Clock-gated banks keep their start value when
   the synchronized reset never has a falling edge in simulation; the bench's
   power-on sequence gives every clear an edge. Netlists clear on the level.
-- **Not run:** flat timing and the kit's stricter antenna deck at a chip top (there is no
-  chip top here), and metal density, which sign-off does not check.
+- **Not run:** flat timing and the strict antenna deck at a chip top (there is no chip top
+  here), and metal density, which sign-off does not check.
 - **Derivative: first columns of a strip.** Columns 0 and 1 of the line that a strip
   start begins take whatever word the buffers read last as their context, where the base
   reads its buffers (and leaves only a colliding column 0 undefined). That context feeds no
@@ -166,17 +180,18 @@ Open and known weaknesses:
 - **Derivative: clock tree model.** The plan's figures (`scripts/clock_plan.py`) lump
   each wire's capacitance at its driver and take the technology LEF's capacitance without
   coupling. They leave out the balancing cells and the deeper subtrees of the domains spread
-  across the die, so the measured mean insertion (1.628 ns at slow) lies 0.17 ns above the
+  across the die, so the measured mean insertion (1.624 ns at slow) lies 0.16 ns above the
   planned path (1.460 ns).
 - **Derivative: SRAM leaf nets on Metal2.** The three SRAM leaf buffers drive their pins
   over nets of up to 1.0 mm. As leaf nets they route with the signals, mostly on Metal2,
-  not on the trunk's layers. The lead of 1.09 ns at slow still covers the SRAM inputs' hold.
-- **Derivative: IR drop** rose from 0.52 to 1.31 mV (0.109% of the supply) with the new
+  not on the trunk's layers. The lead of 1.08 ns at slow still covers the SRAM inputs' hold.
+- **Derivative: IR drop** rose from 0.52 to 1.28 mV (0.107% of the supply) with the new
   tree, within the block's 1% share that sign-off holds. The worst point is on `VSS` at the east branch
   buffer (`clock_branch_1`, a buf_16 that switches 0.2 pF of branch wire every cycle).
 - **Derivative: no downsizing of logic.** Power recovery by `repair_timing -recover_power` at
   global route saved 0.03 mW and broke the pulse tables' input slew at sign-off, so it is
-  not used. The slow-corner setup slack of 0.836 ns is left unused.
+  not used. With the diodes the slow-corner setup slack is 0.148 ns, on the BIST address
+  paths into the line buffers' `A_BIST_BM` pins, which the design repairs chain with buffers.
 - **Derivative: `vm_` pins** sit 1.26 um apart in the 73 um gap between the pulse-table
   pairs (integration notes).
 - **Derivative: repeated RTL.** Its `line_buffers` repeats the base's E1 and pixel
@@ -185,7 +200,8 @@ Open and known weaknesses:
 - **Derivative: clock-tree twin.** The tree builder gives the root buffer of one gradient
   engine's stage-5 gate 16 branches; the flow gives such a buffer a twin on the same net
   (`flow/cts_common.tcl`). No base net needs it.
-- `signoff/pending` is empty: nothing is waived.
+- `signoff/pending` holds one row, the 120 MHz `frozen` check above ('tool:'). Nothing else
+  is waived or pending.
 
 ## Use
 
@@ -201,14 +217,14 @@ It runs the model's unit tests and the case-file check, the derivative's schedul
 the locked bench's twelve runs on the RTL at `GRAD_PLANES` 3 and 2 (`make grad-planes`),
 and for the base and the derivative each sign-off's lock, design, bench, coverage and
 mutant checks on the RTL, the flow through global placement with its gates (flow checks,
-floorplan and scan check, `signoff run --early`), the scan shift on the placed netlist and
-the four-state runs. It took 15 minutes 37 seconds in a fresh clone with an empty HOME
-(commit e971450, exit 0), and 18 minutes 4 seconds at 8a726ea beside the release run of
-`make signoff` on the same machine.
+floorplan and scan check, `signoff run --early`), the scan shift on the placed netlist, the
+four-state runs, and the self-test of the strict antenna check (`make antenna-selftest`). It
+took 21 minutes 15 seconds in a fresh clone with an empty HOME (commit bacce26, exit 0),
+beside the derivative's flow and sign-off runs on the same machine.
 
 `make signoff` rebuilds everything from a clean checkout: the base to GDS and its
-sign-off, the own checks (scan shift, four-state runs, port skew, TopMetal2 spacing, and
-the supply current density as a measurement), ECO round 1 and its 120 MHz sign-off, ECO
+sign-off, the own checks (scan shift, four-state runs, port skew, TopMetal2 spacing, the
+strict antenna check of the GDS, and the supply current density as a measurement), ECO round 1 and its 120 MHz sign-off, ECO
 round 2 on round 1 and its 130 MHz sign-off, the hand-off views of the three revisions
 (`build/views/base`, `build/views/eco`, `build/views/eco130`: GDS, database, abstract LEF,
 pin order, netlist, Liberty and SPEF per corner, SDC per mode), the port timing table, and
