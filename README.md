@@ -147,8 +147,11 @@ Open and known weaknesses:
 - **Round scripts repeat each other.** `eco/round2.tcl` repeats the legalize, route and
   clock-wiring steps of `eco/round1.tcl` rather than sharing them, so that round 1 stays
   the script that was released.
-- **Taper marks.** Three clock nets next to round 1's buffer lose the TAPER marks of their
-  pin ends in that round. Their shapes are unchanged, and sign-off counts them as rerouted.
+- **Taper marks.** A round's detailed route can write clock nets back without the TAPER
+  marks of their pin ends, with their shapes unchanged, and sign-off then counts them as
+  rerouted (three nets next to round 1's buffer in release 1.4). Round 2 here reads 116
+  rerouted nets in sign-off, as many as `eco/count_changes.py`'s 79 rerouted and 37
+  removed nets together.
 - **Diodes that serve no pin.** A repair that splits a net leaves the first pass's diode
   on the old net, and a later pass gives the pin a new one, so 60 diodes of the base and
   447 of the derivative are the nearest diode of no SRAM input or SRAM-driven gate. They
