@@ -55,3 +55,4 @@ antenna-diodes,0c3518b,sign-off,0.490,0.000,0.042,0,0,442933,"make signoff in a 
 antenna-diodes-derivative,bacce26,sign-off,0.148,0.000,0.068,0,0,464007,"derivative rebuilt from global route on in the working folder (earlier stages equal release 1.4's): global-route estimate -0.18 ns, hold round starts at 0.148 ns and changes nothing; sign-off FAIL on rebuilt alone (7 abstract antenna gate areas, renewed), --release PASS (31); strict antenna 0 markers; 2,232 macro diodes; 19.284 mW, insertion 1.624 ns, spread 0.327 ns, 207 hold cells, line-buffer read 2.803 ns"
 antenna-diodes-release-runs,809d786,sign-off,,,,,,,"signoff run --release in the clean clone of 0c3518b after the abstract and pending commits: base PASS (30), 130 MHz PASS (32), 120 MHz FAIL on frozen alone (31 of 32; a round that changes nothing)"
 ci-fresh-clone-antenna,bacce26,placement,,,,,,,".ci/run in a fresh clone with empty HOME beside the derivative's runs: exit 0 in 1275 s (9f47cf7: exit 0 in 1723 s)"
+ci-fresh-clone-antenna-records,6035295,placement,,,,,,,".ci/run in a fresh clone with empty HOME, alone on the machine: exit 0 in 695 s"

@@ -222,8 +222,9 @@ and for the base and the derivative each sign-off's lock, design, bench, coverag
 mutant checks on the RTL, the flow through global placement with its gates (flow checks,
 floorplan and scan check, `signoff run --early`), the scan shift on the placed netlist, the
 four-state runs, and the self-test of the strict antenna check (`make antenna-selftest`). It
-took 21 minutes 15 seconds in a fresh clone with an empty HOME (commit bacce26, exit 0),
-beside the derivative's flow and sign-off runs on the same machine.
+took 11 minutes 35 seconds in a fresh clone with an empty HOME (commit 6035295, exit 0),
+alone on the machine, and 21 minutes 15 seconds at bacce26 beside the derivative's flow and
+sign-off runs.
 
 `make signoff` rebuilds everything from a clean checkout: the base to GDS and its
 sign-off, the own checks (scan shift, four-state runs, port skew, TopMetal2 spacing, the
